@@ -84,8 +84,10 @@ Training sets
 ~~~~~~~~~~~~~
 
 The training set of chirp n is the list of snapshots that chirp n stored, in
-bin order: the first TRAIN_MAX marked bins. A marked bin beyond TRAIN_MAX sets
-STATUS.TRAIN_OVF. The set is drained during chirp n+1 only if chirp n was
+bin order: the first TRAIN_MAX marked bins. In a chirp that stores training
+snapshots (its previous chirp is present), the accept of channel 0 of a marked
+bin beyond the first TRAIN_MAX sets STATUS.TRAIN_OVF. A chirp that stores
+nothing never sets it. The set is drained during chirp n+1 only if chirp n was
 complete and chirp n+1 does not start a frame. A set of a chirp that was cut
 short is discarded. An empty set leaves R, z and the weights alone.
 
@@ -103,7 +105,8 @@ and weight unit need at most 3,934, the pending set always exists by the time
 it is taken, and the outputs do not depend on the array's timing.
 
 A chirp that starts while the array or the weight unit is still busy (possible
-only after a chirp was cut short) sets STATUS.LATE. It changes nothing else:
+only after a chirp was cut short) sets STATUS.LATE, also when that chirp
+starts a frame and so stops the array. It changes nothing else:
 that chirp's previous chirp is absent, so it stores no training snapshots and
 the training half that the array reads is never written.
 
@@ -185,10 +188,15 @@ Row state
 Each row keeps, besides its elements of R and z:
 
 - a, the last sum formed by its boundary cell (lambda r^2 + |x|^2);
-- r, the diagonal element of R;
-- g, the reciprocal of r, as a mantissa y and an exponent e, or zero.
+- r, the diagonal element of R, as a mantissa rm;
+- g, the reciprocal of r, as a mantissa y, or zero;
+- e, the exponent that r and g share.
 
-lambda a, sqrt(lambda) r and lambda r are formed from a and r with the set's
+Keeping r as a mantissa with the exponent of its own square root gives it the
+same relative precision on a row that sees only noise as on one that sees an
+interferer, so the rotation stays unitary to within the table's error.
+
+lambda a, sqrt(lambda) rm and lambda rm are formed from a and r with the set's
 forgetting factor, once before the row's first update in a set and right
 after each update. Only one multiply then lies ahead of the square root, and
 a change of FORGET between sets never leaves a term of the old factor in R.
@@ -244,9 +252,13 @@ Formats
      - 32, unsigned
      - 24
      - [0, 256)
-   * - r, sqrt(lambda) r, lambda r, DIAG_LOAD
+   * - DIAG_LOAD
      - 16, unsigned
      - 12
+     - [0, 16)
+   * - r, sqrt(lambda) r, lambda r as mantissas rm, lr1, lr2
+     - 17, unsigned
+     - e + 12, with the row's exponent e (0 to 15)
      - [0, 16)
    * - lambda (FORGET), sqrt(lambda)
      - 16, unsigned
@@ -299,16 +311,16 @@ Boundary cell
 ~~~~~~~~~~~~~
 
 Row i's boundary cell takes xb (column i of the row's input vector) and the
-row's state a, r:
+row's state a, rm and its exponent er (the row's e from its previous update):
 
     la  = rnd(lambda x a, 16)
-    lr1 = rnd(sl x r, 16)
-    lr2 = rnd(lambda x r, 16)
+    lr1 = rnd(sl x rm, 16)
+    lr2 = rnd(lambda x rm, 16)
     xl  = rnd(sl x xb, 16)
     A   = usat(la + xb_re^2 + xb_im^2, 32)
 
 If A = 0 the rotation is the identity: c = 32768 (1.0), cl = rnd(sl, 1),
-s = sl_s = 0, and the new state is a = 0, r = 0, g = zero. A dead channel or
+s = sl_s = 0, and the new state is a = 0, rm = 0, e = 0, g = zero. A dead channel or
 an empty R therefore never erases the rows below.
 
 Otherwise the inverse square root is taken from a table with linear
@@ -324,13 +336,16 @@ y is 1 / sqrt(M / 2^32) with 16 fraction bits, and the reciprocal of
 sqrt(a) is g = y x 2^(e - 20). The cell's outputs are
 
     Mh     = floor(M / 2^16)
-    r'     = usat(rnd(Mh x y, 16 + e), 16)
-    c      = usat(rnd(lr1 x y, 17 - e), 16)
-    cl     = usat(rnd(lr2 x y, 17 - e), 16)
+    rm'    = usat(rnd(Mh x y, 16), 17)
+    c      = usat(rnd(lr1 x y, 17 + er - e), 16)
+    cl     = usat(rnd(lr2 x y, 17 + er - e), 16)
     s      = sat16(rnd(xb x y, 17 - e))          (each part)
     sl_s   = sat16(rnd(xl x y, 17 - e))          (each part)
 
-and the new state is a = A, r = r', g = (y, e).
+and the new state is a = A, rm = rm', g = y, with the new e. Since A is at
+least lambda a >= 0.875 a, e grows by at most one from one update to the
+next, so the shift 17 + er - e is at least 16. rm' lies in [2^15, 2^16], and
+r = rm x 2^-(e + 12).
 
 Internal cell
 ~~~~~~~~~~~~~
@@ -349,9 +364,10 @@ input vector is the snapshot x.
 Frame start
 ~~~~~~~~~~~
 
-With D the chirp's copy of DIAG_LOAD, every row gets r = D, a = D^2 (exact,
-24 fraction bits), g from A = D^2 by the table above (zero if D = 0), and
-every off-diagonal element of R and every element of z is cleared.
+With D the chirp's copy of DIAG_LOAD, every row gets a = D^2 (exact, 24
+fraction bits) and the rm, y and e that the boundary cell forms from A = D^2
+(rm = 0, e = 0 and g zero if D = 0), and every off-diagonal element of R and
+every element of z is cleared.
 
 Back-substitution
 ~~~~~~~~~~~~~~~~~
@@ -389,8 +405,8 @@ snapshots, E = sum over n of lambda^n |x_n|^2. With all eight samples at full
 scale in both parts, |x|^2 = 16 x 2^(-2s) and E <= 16 x 2^(-2s) / (1 - lambda).
 At the largest clamped lambda (1 - lambda = 2^-8) that is 64 x 2^-s, so the
 [-8, 8) range holds without saturation for full-scale inputs with SCALE >= 3,
-and for inputs 6 dB below full scale per step of SCALE less. The diagonal's
-format reaches 16 and a reaches 256, so the boundary cell does not saturate
+and for inputs 6 dB below full scale per step of SCALE less. The diagonal
+reaches 16 and a reaches 256, so the boundary cell does not saturate
 before the off-diagonal elements do. Weights have three integer bits, so a
 reference channel up to 18 dB hotter than its auxiliaries is cancelled.
 
@@ -402,3 +418,124 @@ and at least 12 dB below full scale, trained over at least two sets, the
 output power over a chirp must be at least 30 dB below the reference
 channel's power. The testbench judges this
 from the RTL's outputs alone.
+
+Cycle budget
+------------
+
+At the full input rate a chirp is 512 bins x 4 samples x 2 cycles = 4,096
+cycles. Everything that the array and the weight unit do for one set must fit
+inside one complete chirp, because the next set starts at the next chirp
+start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - rotations, 64 snapshots x 28 rotations x 2 cycles (ROT_MULTS 5 or 6)
+     - 3,584
+   * - set-start preamble, schedule fill and drain, at most
+     - 200
+   * - back-substitution and the weight swap readiness, at most
+     - 150
+   * - total, at most
+     - 3,934
+   * - margin in a 4,096-cycle chirp, at least
+     - 162
+
+With ROT_MULTS = 4 the rotations take 42 x 28 x 3 = 3,528 cycles and the
+same margins hold.
+
+Clocks, gating and reset
+------------------------
+
+clk enters at the middle of the south edge. Root clock gates (``stap_clock_gate``
+around sg13g2_slgcp_1) sit next to the pin and switch the clock of four
+groups: the chirp buffer and cancel path, the RLS array, the weight unit and
+the register file. An activity controller on the ungated clock, together with
+the input front end and the synchronizers, opens a group's gate from a
+registered transfer one cycle before the group needs its first edge, and
+closes it when the group is idle. With no chirp only the trunk up to the root
+gates and that small controller toggle, which is how standard-cell idle power
+stays within 15% of full load. Enables inside a unit are mapped to leaf clock
+gates at synthesis, except on the macros' clock pins and their capture flops.
+
+The insertion delay from the clk pin to any register or macro clock pin is at
+most 3.0 ns at the slow corner, so that the chip top can balance the block
+with the Doppler block. It is budgeted by level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget (ns)
+   * - input buffer and root gate
+     - 0.36
+   * - scripted trunk of large buffers every 200 to 250 um up the centre gap
+     - 1.60
+   * - local levels
+     - 0.55
+   * - total
+     - 2.51
+   * - margin to the specification's 3.0 ns
+     - 0.49
+
+The trunk spacing follows from the distance of about 2,250 um from the pin to
+the training row's capture flops. At a buffer every 100 um the insertion
+would reach 3.5 ns.
+
+cfg_clk runs at 50 MHz, asynchronous to clk. Only the held request copy and
+the held read data cross, as qualified data behind two-flop synchronizers on
+the request and the acknowledge. Both resets assert asynchronously and are
+released through two-flop synchronizers, which test_mode bypasses.
+
+Scan is full, with muxed-D scan flops in eight chains: chains 0 to 6 on clk,
+chain 7 on cfg_clk, each within one clock domain, so no lockup latch is
+needed. In the shift mode scan_en and test_mode are 1, every clock gate is
+open through its test enable, the reset synchronizers are bypassed, and both
+clocks run at 50 MHz. No chain ends on a synchronizer's first stage.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 136 MHz base
+     - 142 MHz revision
+   * - clk period
+     - 7.353 ns
+     - 7.042 ns
+   * - setup and hold uncertainty
+     - 0.221 ns, 0.050 ns
+     - 0.221 ns, 0.050 ns
+   * - in_ inputs and out_ready, 45% of the period
+     - 3.309 ns
+     - 3.169 ns (the requirements round it to 3.2 ns)
+   * - out_ outputs and in_ready, 40% of the period
+     - 2.941 ns
+     - 2.817 ns
+   * - cfg_ ports on cfg_clk
+     - 10 ns in and out
+     - 10 ns in and out
+   * - shift mode, both clocks
+     - 20 ns, ports at 30%
+     - 20 ns, ports at 30%
+   * - crossings and asynchronous resets
+     - set_max_delay 7.0 ns, no hold check
+     - set_max_delay 7.0 ns, no hold check
+
+Port budgets count from the mean clock arrival at the registers, with
+sg13g2_buf_2 driving each input and 15 fF on each output. Derates are 5%
+early and late on cells and nets at both corners. The setup uncertainty stays
+at 3% of the base period in the revision.
+
+The RTL is pipelined for 142 MHz from the start, because the ECO may only
+resize, buffer and move cells. Every multiplier has two register stages with
+registered operands, and the R store's read select is decoded one cycle ahead
+into a registered output. The SRAMs give read data 5.2 to 5.5 ns after their
+clock at the slow corner, and their inputs need 0.85 to 1.03 ns of hold there.
+Each macro's read data is therefore captured in flops placed in the channel
+directly below it, with nothing between pin and flop, and the macro clock pins
+are to be tapped from the tree about 0.8 ns ahead of the registers.
