@@ -152,8 +152,9 @@ in_ready is low:
 - in the cycle after every transfer, so at most one sample is accepted every
   two cycles;
 - while CTRL.ENABLE is 0;
-- while rst_n holds the clk domain in reset, and for two cycles after its
-  release;
+- while rst_n holds the clk domain in reset, and for at least two cycles
+  after its release (ENABLE resets to 0, so in practice until CTRL.ENABLE is
+  written);
 - while the output FIFO (four entries), together with the bins already
   between the input and the FIFO, leaves no room for one more bin.
 
@@ -259,7 +260,8 @@ are ignored. Bits not listed read as 0.
      - 1
      - W1C
      - 0
-     - TRAIN_OVF: a chirp marked more than TRAIN_MAX training bins
+     - TRAIN_OVF: a chirp that stores training snapshots reached a marked
+       bin beyond the first TRAIN_MAX
    * -
      -
      - 2
@@ -339,9 +341,10 @@ rst_n alone
 
 Samples and outputs in flight are lost. The next accepted bin 0 channel 0
 starts a frame. A register access in progress on the clk side is either lost
-with the reset or carried out once more after the release. In both cases it
-is acknowledged after the release, and the register then holds either its
-reset value or the value written.
+with the reset or carried out once more after the release, and the register
+then holds either its reset value or the value written. It is acknowledged
+once, after the release, or during the reset when its acknowledge was
+already crossing into cfg_clk when rst_n asserted.
 
 cfg_rst_n alone
 ~~~~~~~~~~~~~~~

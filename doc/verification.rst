@@ -1,0 +1,260 @@
+Verification
+============
+
+The top-level testbench ``stap_tb`` (``tb/stap_tb.sv``) drives ``stap_top``
+through its ports alone and judges it against the specification. Each run
+plays one case of vectors from the reference model, described in
+:doc:`vectors`, compares every output with the model in order, and adds the
+checks that the model cannot make: handshake rules, resets placed inside
+register accesses, the throughput and the cancellation depth. It is built by
+Verilator (``--binary --timing``) and run by ``signoff run`` (groups design
+and bench), one run per ``+test=NAME`` entry of the bench in ``design.json``.
+A run passes when its last line is ``BENCH PASS``.
+
+Clocks and resets
+-----------------
+
+clk toggles at half the period given by ``+period_ns``, so the same runs serve
+the 136 MHz base and the 142 MHz revision. cfg_clk has a period of 20 ns and
+starts after a phase of 1.7183 ns plus 0.2071 ns for each step of the seed
+modulo 97, so the two clocks drift through every relative phase during a run.
+The seed is ``+seed=N``, or a hash of the run name when it is not given, and
+``+cases=FOLDER`` reads the vectors from another folder than ``tests/cases``. Both
+resets are asserted from time zero, held for 12 clk and 6 cfg_clk cycles and
+released. Nothing is judged before that release.
+
+Source and sink
+---------------
+
+The source offers each SAMPLE of the stimulus until it is accepted. In a
+sustained run it offers a sample in every cycle and out_ready stays high.
+This is required wherever the stimulus reads the STATUS busy bits or
+STATUS.LATE, because the model bounds those bits by the sustained timing. The
+random source drops in_valid in a share of cycles and drives random data and
+tags while in_valid is low. In the backpressure run and in the second part of
+reset_min it also offers a random sample with in_valid high while in_ready is
+low. In the backpressure run out_ready alternates between stretches at 90% and
+at 15%.
+
+Register accesses follow the four-phase handshake on cfg_clk, with requests
+raised on the falling edge. Once cfg_req has fallen, cfg_addr, cfg_wdata and
+cfg_we take random values. WRITE, DRAIN, IDLE and RESET wait until the source
+has stopped. In the workload run a READ is carried out while the samples go
+on, so that the stream is not interrupted. Before a bin 0 channel 0 is
+offered, every pending read must be finished, because a chirp start changes
+CHIRP_COUNT, the weights and CTRL.FRAME_START.
+
+Checks
+------
+
+These checks run in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rule
+   * - outputs
+     - every output matches the next expected output (bin, last, data); an
+       output with none expected fails; at a RESET of the stimulus, the
+       outputs before its marker that have not left are dropped
+   * - all outputs arrive
+     - at END every expected output has left, and 200 more cycles pass
+       without one
+   * - in_ready
+     - low in the cycle after a transfer, while rst_n is asserted and at the
+       first two clk edges after its release
+   * - out_valid
+     - low while rst_n is asserted
+   * - output stall
+     - out_valid, out_data, out_bin and out_last unchanged after a cycle
+       with out_valid high and out_ready low
+   * - cfg_ack
+     - rises only while cfg_req is high, falls only after cfg_req has
+       fallen, is low while cfg_rst_n is asserted, and does not rise once the
+       clk domain has been in reset for more than three cfg_clk edges
+   * - access time
+     - at most 8 cfg_clk cycles plus 6 clk cycles from cfg_req to cfg_ack,
+       for accesses started 500 ns or more after any reset
+   * - write data
+     - cfg_rdata is 0 with the acknowledge of a write
+   * - unknown values
+     - in_ready, out_valid and cfg_ack are never unknown after the first
+       reset, nor out_data, out_bin and out_last with out_valid, nor
+       cfg_rdata with cfg_ack
+   * - after rst_n
+     - the first access after each release reads CTRL as 0x00000002 (ENABLE
+       cleared, a frame start armed), and the next reads ID
+   * - STATUS at the end
+     - TAG_ERR is set exactly when a tag differed inside a chirp since the
+       last reset or W1C clear, and CHIRP_COUNT equals the chirps started
+       since the last reset
+   * - watchdog
+     - 10,000 clk cycles without an accept, an output or an acknowledge,
+       or a run over 150,000 cycles, fails
+
+The testbench tracks the accepted samples as the front end must see them: a
+chirp starts at every bin 0 channel 0, a bin is complete at its channel 3, and
+a wrong tag inside a chirp ends the chirp. This gives the number of outputs
+that a DRAIN waits for, the chirp of each output, the expected STATUS bits,
+and the expected outputs where no model runs.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - run
+     - review case
+     - content
+   * - workload
+     - E1, throughput
+     - sustained source, eight chirps back to back, 3,000 idle cycles, two
+       chirps. Prints ``FIGURE chirp_cycles N``: the cycles from the first
+       accepted sample of the first chirp to that of the last chirp in a row
+       of at least four with no source pause between, divided by the number
+       of chirps between. N must be 4,096, and at least one chirp must
+       follow an IDLE of 3,000 cycles or more.
+   * - backpressure
+     - normal traffic
+     - six chirps with in_valid dropped in 30% of cycles, blocked offers
+       changed at random, and out_ready in random stretches
+   * - tagerr
+     - E2, S2
+     - sustained source; the case starts with RESET and cuts the first chirp
+       at bin 300 by a tag error
+   * - late
+     - E3, S2, S3
+     - sustained source, so that the cut chirp 2 ends while the array drains
+       and chirp 3 reads STATUS.LATE as 1. The run fails unless the stimulus
+       checks LATE = 1 at least once.
+   * - frame
+     - S1
+     - sustained source; FRAME_START in the middle of chirp 2 while the array
+       drains, and a FORGET change before a set of zero snapshots
+   * - depth
+     - O2
+     - sustained source. For every complete chirp from chirp 4 of the frame
+       on, the output power over the chirp must be 30 dB or more below the
+       power of the accepted channel 0 samples of its complete bins. This is
+       judged from the port values alone, and each chirp's depth is printed.
+   * - o1
+     - O1
+     - sustained source; x = 0.5 + j0.5 on every channel and R parts
+       saturated at both ends
+   * - deadchan
+     - E4
+     - sustained source; channel 3 zero with DIAG_LOAD 0
+   * - reset_clk
+     - rst_n alone
+     - sustained source; rst_n for 10 cycles at bin 200 of chirp 3, then the
+       accesses after rst_n in the first cfg_clk cycle after the release
+   * - reset_cfg
+     - E5, cfg_rst_n alone
+     - random source. In parallel with the traffic, cfg_rst_n is asserted
+       for its minimum of 4 cfg_clk cycles at each clk cycle of a DIAG_LOAD
+       write, from cfg_req rising to past the fall of cfg_ack, at a random
+       point inside the cycle. The requester then drops cfg_req and changes
+       cfg_addr to 0x0C and cfg_wdata to a third value. The first access
+       after the release reads DIAG_LOAD, which must hold exactly the old or
+       the new value, and 0x0C must read 0. The old value is then written
+       back. 32 more steps are placed in the clk cycles around the first
+       offset that gave the new value. A step is deferred while CTRL reads a
+       frame start armed, since DIAG_LOAD is copied at that frame start.
+   * - reset_min
+     - resets at minimum length
+     - sustained source; the stimulus RESET (4 cycles, bin 100 of chirp 3)
+       is applied together with cfg_rst_n for 4 cfg_clk cycles. After the
+       case, rst_n is pulsed and the block carries on with random traffic of
+       short chirps, random tag errors, random gaps and out_ready at 80%.
+       With TRAIN_MASK at its reset value no set is ever stored, so every
+       output equals the channel 0 sample of its bin, which the testbench
+       predicts. Minimum-length rst_n (4 clk cycles), cfg_rst_n (4 cfg_clk
+       cycles) and both together are each asserted at every clk cycle of a
+       DIAG_LOAD write in mid-traffic. DIAG_LOAD must then read 0x0080 or the
+       written value, 0x0C must read 0, and CTRL must read 0x00000002 after
+       rst_n.
+   * - regs
+     - register map
+     - sustained source; reset values, read-back of RW fields, writes to
+       read-only and unmapped addresses, W1C, clamped FORGET
+       read back as written, and STATUS.TRAIN_OVF
+
+The assertion of the 14-cycle return in ``stap_boundary`` (B4) is active in
+every run. The number of clk cycles swept by reset_cfg and reset_min is
+the duration of a register access measured at the start of the run, in clk
+cycles rounded to the nearest, plus three. At 136 MHz that is 26 cycles for reset_cfg and 29 for reset_min.
+
+Results
+-------
+
+The last run of the design and bench groups, on the RTL at 7.353 ns, gave the
+following. The 12 runs took 3.1 s of simulation in total, and 28 s with the
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - figures
+   * - workload
+     - pass
+     - chirp_cycles 4096 (chirps 0 to 7); 2 chirps after 3,000 idle cycles
+   * - backpressure
+     - pass
+     -
+   * - tagerr
+     - pass
+     -
+   * - late
+     - pass
+     - STATUS.LATE read as 1 once
+   * - frame
+     - pass
+     -
+   * - depth
+     - pass
+     - 38.27 to 38.72 dB in chirps 4 to 9
+   * - o1
+     - pass
+     -
+   * - deadchan
+     - pass
+     -
+   * - reset_clk
+     - pass
+     -
+   * - reset_cfg
+     - pass
+     - old value for cfg_rst_n at clk cycles 0 to 4 of the write, new value
+       from cycle 5
+   * - reset_min
+     - pass
+     - 29 offsets for each of the three kinds of reset
+   * - regs
+     - fail
+     - STATUS reads 0x00020002 where 0x00020000 is expected (entry 1378),
+       and again at entry 2238
+
+In regs, STATUS.TRAIN_OVF is set during the chirp that starts a frame with 128
+marked bins. That chirp has no previous chirp and stores no training
+snapshots. The specification (Data flow, Training sets) sets TRAIN_OVF only in
+a chirp that stores training snapshots, so the design does not follow it. The
+register map's one-line summary of TRAIN_OVF (Interface, Register map) reads
+more loosely and should be brought into line. The item stays open in
+``tb/pending``.
+
+Seeds 2 to 5 gave the same results in every run, and workload, backpressure,
+late, reset_cfg and reset_min also pass at 7.042 ns. Gate-level runs,
+coverage and mutants were not run yet.
+
+Each kind of check was seen to fail on a deliberately broken stand-in for
+``stap_top``: in_ready high after a transfer, one output bit flipped, output
+data changed while stalled, cfg_ack dropped with cfg_req still high, the held
+access copy cleared by cfg_rst_n (caught by the reset_cfg sweep as DIAG_LOAD
+reading 0), a chirp of 6,144 cycles (chirp_cycles check), and outputs equal
+to the reference channel (depth check, 0 dB).

@@ -1,0 +1,251 @@
+module stap_cancel (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         snapshot_valid,
+  input  logic         snapshot_first,
+  input  logic [8:0]   snapshot_bin,
+  input  logic [1:0]   snapshot_chan,
+  input  logic [31:0]  snapshot_current,
+  input  logic [31:0]  snapshot_previous,
+  input  logic [223:0] weights,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [31:0]  out_data,
+  output logic [8:0]   out_bin,
+  output logic         out_last,
+  output logic         active
+);
+
+  // the reference enters as a product with -1.0, so every slot is a multiply
+  localparam logic [31:0] REFERENCE_WEIGHT = {16'hF000, 16'h0000};
+
+  logic [223:0]       weight_copy;
+  logic               second_slot;
+  logic [31:0]        slot_weight;
+  logic               operand_valid;
+  logic               operand_first;
+  logic               operand_last;
+  logic [8:0]         operand_bin;
+  logic signed [15:0] operand_x [2];
+  logic signed [15:0] operand_w [2];
+  logic signed [15:0] factor_x [4];
+  logic signed [15:0] factor_w [4];
+  logic signed [24:0] low_product [4];
+  logic signed [23:0] high_product [4];
+  logic signed [31:0] low_wide [4];
+  logic signed [31:0] high_wide [4];
+  logic signed [31:0] product [4];
+  logic signed [32:0] sum_real;
+  logic signed [32:0] sum_imag;
+  logic signed [35:0] acc_real;
+  logic signed [35:0] acc_imag;
+  logic signed [35:0] round_real;
+  logic signed [35:0] round_imag;
+  logic [15:0]        result_real;
+  logic [15:0]        result_imag;
+  logic [4:0]         stage_valid;
+  logic [2:0]         stage_first;
+  logic [3:0]         stage_last;
+  logic [8:0]         stage_bin [4];
+  logic               result_valid;
+  logic [31:0]        result_data;
+  logic [8:0]         result_bin;
+  logic [40:0]        fifo [4];
+  logic [1:0]         write_pointer;
+  logic [1:0]         read_pointer;
+  logic [2:0]         fifo_count;
+  logic               push;
+  logic               pop;
+
+  // weights of the chirp, taken when its first sample arrives, after its swap
+  always_ff @(posedge clk) begin
+    if (snapshot_valid & snapshot_first) begin
+      weight_copy <= weights;
+    end
+  end
+
+  // two product slots per sample: current, then previous
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_slot <= 1'b0;
+    end else begin
+      second_slot <= snapshot_valid;
+    end
+  end
+
+  always_comb begin
+    if (snapshot_valid) begin
+      if (snapshot_chan == 2'd0) begin
+        slot_weight = REFERENCE_WEIGHT;
+      end else begin
+        slot_weight = weight_copy[{snapshot_chan - 2'd1, 5'd0} +: 32];
+      end
+    end else begin
+      slot_weight = weight_copy[{snapshot_chan + 3'd3, 5'd0} +: 32];
+    end
+  end
+
+  // operands
+  always_ff @(posedge clk) begin
+    operand_first <= snapshot_valid & (snapshot_chan == 2'd0);
+    operand_last <= !snapshot_valid & (snapshot_chan == 2'd3);
+    operand_bin <= snapshot_bin;
+    operand_w[0] <= slot_weight[31:16];
+    operand_w[1] <= slot_weight[15:0];
+    if (snapshot_valid) begin
+      operand_x[0] <= snapshot_current[31:16];
+      operand_x[1] <= snapshot_current[15:0];
+    end else begin
+      operand_x[0] <= snapshot_previous[31:16];
+      operand_x[1] <= snapshot_previous[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= snapshot_valid | second_slot;
+    end
+  end
+
+  // four real products: wr xr, wi xi, wr xi, wi xr
+  assign factor_w[0] = operand_w[0];
+  assign factor_x[0] = operand_x[0];
+  assign factor_w[1] = operand_w[1];
+  assign factor_x[1] = operand_x[1];
+  assign factor_w[2] = operand_w[0];
+  assign factor_x[2] = operand_x[1];
+  assign factor_w[3] = operand_w[1];
+  assign factor_x[3] = operand_x[0];
+
+  // each multiply split over two register stages on the bytes of the weight
+  for (genvar i = 0; i < 4; i++) begin : g_multiply
+    always_ff @(posedge clk) begin
+      low_product[i] <= factor_x[i] * $signed({1'b0, factor_w[i][7:0]});
+      high_product[i] <= factor_x[i] * $signed(factor_w[i][15:8]);
+    end
+
+    assign low_wide[i] = low_product[i];
+    assign high_wide[i] = high_product[i];
+
+    always_ff @(posedge clk) begin
+      product[i] <= (high_wide[i] <<< 8) + low_wide[i];
+    end
+  end
+
+  // complex sum and accumulation, exact
+  always_ff @(posedge clk) begin
+    sum_real <= 33'(product[0]) - 33'(product[1]);
+    sum_imag <= 33'(product[2]) + 33'(product[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      if (stage_first[2]) begin
+        acc_real <= -36'(sum_real);
+        acc_imag <= -36'(sum_imag);
+      end else begin
+        acc_real <= acc_real - 36'(sum_real);
+        acc_imag <= acc_imag - 36'(sum_imag);
+      end
+    end
+  end
+
+  // slot flags along the pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], operand_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_first <= {stage_first[1:0], operand_first};
+    stage_last <= {stage_last[2:0], operand_last & operand_valid};
+    stage_bin[0] <= operand_bin;
+    stage_bin[1] <= stage_bin[0];
+    stage_bin[2] <= stage_bin[1];
+    stage_bin[3] <= stage_bin[2];
+  end
+
+  // round to nearest and saturate
+  assign round_real = (acc_real + 36'sd2048) >>> 12;
+  assign round_imag = (acc_imag + 36'sd2048) >>> 12;
+
+  always_comb begin
+    if (round_real > 36'sd32767) begin
+      result_real = 16'h7FFF;
+    end else if (round_real < -36'sd32768) begin
+      result_real = 16'h8000;
+    end else begin
+      result_real = round_real[15:0];
+    end
+    if (round_imag > 36'sd32767) begin
+      result_imag = 16'h7FFF;
+    end else if (round_imag < -36'sd32768) begin
+      result_imag = 16'h8000;
+    end else begin
+      result_imag = round_imag[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= stage_valid[3] & stage_last[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_data <= {result_real, result_imag};
+    result_bin <= stage_bin[3];
+  end
+
+  // output fifo, never full because the front end holds one credit per bin
+  assign push = result_valid;
+  assign pop = out_valid & out_ready;
+
+  // entries are reset so that out_last is never unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        fifo[i] <= '0;
+      end
+    end else if (push) begin
+      fifo[write_pointer] <= {result_bin, result_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      fifo_count <= fifo_count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push & !pop & (fifo_count == 3'd4)));
+    end
+  end
+
+  assign out_valid = fifo_count != 3'd0;
+  assign out_data = fifo[read_pointer][31:0];
+  assign out_bin = fifo[read_pointer][40:32];
+  assign out_last = out_bin == 9'd511;
+
+  assign active = snapshot_valid | second_slot | operand_valid | (|stage_valid) | result_valid | out_valid;
+
+endmodule

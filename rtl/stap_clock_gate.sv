@@ -1,0 +1,15 @@
+module stap_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 gate (
+    .GATE(enable),
+    .SCE(test_mode),
+    .CLK(clk),
+    .GCLK(gated_clk)
+  );
+
+endmodule

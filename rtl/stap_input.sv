@@ -1,0 +1,105 @@
+module stap_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic [31:0] in_data,
+  input  logic [8:0]  in_bin,
+  input  logic [1:0]  in_chan,
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic        output_pop,
+  output logic        chirp_start,
+  output logic        bin_start,
+  output logic        chirp_complete,
+  output logic        tag_error,
+  output logic [8:0]  expected_bin,
+  output logic        sample_valid,
+  output logic [31:0] sample_data,
+  output logic [8:0]  sample_bin,
+  output logic [1:0]  sample_chan
+);
+
+  logic       transfer;
+  logic       start_tag;
+  logic       in_sequence;
+  logic       in_chirp;
+  logic [1:0] expected_chan;
+  logic       follow;
+  logic       accept;
+  logic       bin_end;
+  logic       bin_open;
+  logic       bin_open_next;
+  logic       abandon;
+  logic [2:0] bins_held;
+  logic [2:0] bins_held_next;
+
+  assign transfer = in_valid & in_ready;
+  assign start_tag = (in_bin == 9'd0) & (in_chan == 2'd0);
+  assign in_sequence = (in_bin == expected_bin) & (in_chan == expected_chan);
+
+  // classify the transfer
+  assign chirp_start = transfer & start_tag;
+  assign follow = transfer & in_chirp & !start_tag & in_sequence;
+  assign tag_error = transfer & in_chirp & !start_tag & !in_sequence;
+  assign accept = chirp_start | follow;
+  assign bin_start = accept & (in_chan == 2'd0);
+  assign bin_end = follow & (expected_chan == 2'd3);
+  assign chirp_complete = bin_end & (expected_bin == 9'd511);
+
+  // expected tag, hunting for bin 0 channel 0 while out of a chirp
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_chirp <= 1'b0;
+      expected_bin <= '0;
+      expected_chan <= '0;
+    end else if (chirp_start) begin
+      in_chirp <= 1'b1;
+      expected_bin <= '0;
+      expected_chan <= 2'd1;
+    end else if (chirp_complete | tag_error) begin
+      in_chirp <= 1'b0;
+      expected_bin <= '0;
+      expected_chan <= '0;
+    end else if (follow) begin
+      expected_chan <= expected_chan + 2'd1;
+      if (expected_chan == 2'd3) begin
+        expected_bin <= expected_bin + 9'd1;
+      end
+    end
+  end
+
+  // output credit, one slot per bin from its channel 0 until its output leaves
+  assign abandon = bin_open & (tag_error | chirp_start);
+  assign bin_open_next = bin_start | (bin_open & !bin_end & !tag_error);
+  assign bins_held_next = bins_held + {2'd0, bin_start} - {2'd0, abandon} - {2'd0, output_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_open <= 1'b0;
+      bins_held <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      bin_open <= bin_open_next;
+      bins_held <= bins_held_next;
+      in_ready <= enable & !transfer & (bin_open_next | (bins_held_next < 3'd4));
+    end
+  end
+
+  // accepted sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      sample_data <= in_data;
+      sample_bin <= in_bin;
+      sample_chan <= in_chan;
+    end
+  end
+
+endmodule

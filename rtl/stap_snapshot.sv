@@ -1,0 +1,99 @@
+module stap_snapshot (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         sample_valid,
+  input  logic [31:0]  sample_data,
+  input  logic [8:0]   sample_bin,
+  input  logic [1:0]   sample_chan,
+  input  logic         sample_first,
+  input  logic         sample_present,
+  input  logic         sample_train,
+  input  logic [5:0]   sample_index,
+  input  logic         sample_half,
+  input  logic [127:0] previous_rows,
+  output logic         snapshot_valid,
+  output logic         snapshot_first,
+  output logic [8:0]   snapshot_bin,
+  output logic [1:0]   snapshot_chan,
+  output logic [31:0]  snapshot_current,
+  output logic [31:0]  snapshot_previous,
+  output logic         train_write,
+  output logic         train_half,
+  output logic [7:0]   train_address,
+  output logic [63:0]  train_word,
+  output logic         active
+);
+
+  logic [1:0]  valid_delay;
+  logic [1:0]  first_delay;
+  logic [1:0]  train_delay;
+  logic [1:0]  present_delay;
+  logic [1:0]  half_delay;
+  logic [31:0] data_delay [2];
+  logic [8:0]  bin_delay [2];
+  logic [1:0]  chan_delay [2];
+  logic [5:0]  index_delay [2];
+  logic [31:0] previous;
+  logic        snapshot_train;
+  logic        snapshot_half;
+  logic [5:0]  snapshot_index;
+
+  // align with the chirp buffer read, two cycles behind the accept
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+      first_delay <= '0;
+      train_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[0], sample_valid};
+      first_delay <= {first_delay[0], sample_first};
+      train_delay <= {train_delay[0], sample_train};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    present_delay <= {present_delay[0], sample_present};
+    half_delay <= {half_delay[0], sample_half};
+    data_delay[0] <= sample_data;
+    data_delay[1] <= data_delay[0];
+    bin_delay[0] <= sample_bin;
+    bin_delay[1] <= bin_delay[0];
+    chan_delay[0] <= sample_chan;
+    chan_delay[1] <= chan_delay[0];
+    index_delay[0] <= sample_index;
+    index_delay[1] <= index_delay[0];
+  end
+
+  // previous chirp reads as zero while it is absent
+  assign previous = present_delay[1] ? previous_rows[32 * chan_delay[1] +: 32] : 32'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_valid <= 1'b0;
+      snapshot_first <= 1'b0;
+      snapshot_train <= 1'b0;
+    end else begin
+      snapshot_valid <= valid_delay[1];
+      snapshot_first <= first_delay[1];
+      snapshot_train <= train_delay[1] & valid_delay[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snapshot_bin <= bin_delay[1];
+    snapshot_chan <= chan_delay[1];
+    snapshot_current <= data_delay[1];
+    snapshot_previous <= previous;
+    snapshot_half <= half_delay[1];
+    snapshot_index <= index_delay[1];
+  end
+
+  // training word of one channel
+  assign train_write = snapshot_valid & snapshot_train;
+  assign train_half = snapshot_half;
+  assign train_address = {snapshot_index, snapshot_chan};
+  assign train_word = {snapshot_current, snapshot_previous};
+
+  assign active = |valid_delay;
+
+endmodule
