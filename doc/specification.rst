@@ -344,7 +344,10 @@ sqrt(a) is g = y x 2^(e - 20). The cell's outputs are
 
 and the new state is a = A, rm = rm', g = y, with the new e. Since A is at
 least lambda a >= 0.875 a, e grows by at most one from one update to the
-next, so the shift 17 + er - e is at least 16. rm' lies in [2^15, 2^16], and
+next while the row's state is not zero, so the shift 17 + er - e is then at
+least 16. After a zero state (rm = 0, er = 0) e can be up to 15 and the
+shift as small as 2, but lr1 = lr2 = 0 then gives c = cl = 0. The shift
+therefore lies between 2 and 32. rm' lies in [2^15, 2^16], and
 r = rm x 2^-(e + 12).
 
 Internal cell

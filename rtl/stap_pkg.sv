@@ -1,7 +1,7 @@
 package stap_pkg;
 
   // rotator multipliers (4, 5 or 6)
-  parameter int ROT_MULTS = 5;
+  parameter int ROT_MULTS = 4;
   parameter int TRAIN_MAX = (ROT_MULTS >= 5) ? 64 : 42;
   parameter int TRAIN_READ_LATENCY = 2;
 

@@ -57,7 +57,11 @@ module stap_regs (
     if (!rst_n) begin
       train_mask <= '0;
     end else if (write & (access_address[7:4] == 4'h1)) begin
-      train_mask[{access_address[3:0], 5'd0} +: 32] <= access_wdata;
+      for (int word = 0; word < 16; word++) begin
+        if (access_address[3:0] == 4'(word)) begin
+          train_mask[word * 32 +: 32] <= access_wdata;
+        end
+      end
     end
   end
 
