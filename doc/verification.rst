@@ -179,9 +179,21 @@ Runs
        rst_n.
    * - regs
      - register map
-     - sustained source; reset values, read-back of RW fields, writes to
-       read-only and unmapped addresses, W1C, clamped FORGET
-       read back as written, and STATUS.TRAIN_OVF
+     - sustained source; reset values, read-back of RW fields, every
+       TRAIN_MASK word read back after each write to any of them (all ones,
+       alternating, walking one, all zeros), writes to read-only and
+       unmapped addresses, W1C, clamped FORGET read back as written, and
+       STATUS.TRAIN_OVF. After the case, rst_n is pulsed and a W1C write of
+       TAG_ERR meets a tag error at each clk cycle of the write, twice.
+
+The W1C race in regs follows from the register port's structure. The clk
+domain carries out a write in one cycle, and its acknowledge then passes a
+two-flop synchronizer and the cfg_ack register, so the write lands at least
+two cfg_clk periods (40 ns) before cfg_ack rises. Each step starts a chirp
+with bin 0 channel 0, raises the write and offers a wrong tag a given number
+of clk cycles after cfg_req rises. A tag error accepted 40 ns or less before
+the rise of cfg_ack, or later, must leave STATUS.TAG_ERR set. Earlier ones may
+be cleared, and the run prints at which cycles they were.
 
 The assertion of the 14-cycle return in ``stap_boundary`` (B4) is active in
 every run. The number of clk cycles swept by reset_cfg and reset_min is
@@ -191,9 +203,9 @@ cycles rounded to the nearest, plus three. At 136 MHz that is 26 cycles for rese
 Results
 -------
 
-The last run of the design and bench groups, on the RTL at 7.353 ns, gave the
-following. The 12 runs took 3.1 s of simulation in total, and 28 s with the
-build.
+The last run of the design, bench and mutants groups, on the RTL at 7.353 ns,
+gave the following. The 12 runs took 3.5 s of simulation in total, and 22 s
+with the build.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +230,7 @@ build.
      -
    * - depth
      - pass
-     - 38.27 to 38.72 dB in chirps 4 to 9
+     - 38.11 to 38.93 dB in chirps 4 to 9
    * - o1
      - pass
      -
@@ -236,25 +248,30 @@ build.
      - pass
      - 29 offsets for each of the three kinds of reset
    * - regs
-     - fail
-     - STATUS reads 0x00020002 where 0x00020000 is expected (entry 1378),
-       and again at entry 2238
+     - pass
+     - W1C race: TAG_ERR cleared for a tag error at clk cycles 0 to 4 of
+       the write, kept from cycle 5, over cycles 0 to 25
 
-In regs, STATUS.TRAIN_OVF is set during the chirp that starts a frame with 128
-marked bins. That chirp has no previous chirp and stores no training
-snapshots. The specification (Data flow, Training sets) sets TRAIN_OVF only in
-a chirp that stores training snapshots, so the design does not follow it. The
-register map's one-line summary of TRAIN_OVF (Interface, Register map) reads
-more loosely and should be brought into line. The item stays open in
-``tb/pending``.
+Seeds 2 to 5 gave the same results in every run, and every run also passes at
+7.042 ns. Gate-level runs and coverage were not run yet.
 
-Seeds 2 to 5 gave the same results in every run, and workload, backpressure,
-late, reset_cfg and reset_min also pass at 7.042 ns. Gate-level runs,
-coverage and mutants were not run yet.
+The mutants check caught 28 of the 30 mutants drawn over all modules and 20
+of the 20 drawn in control logic. Both survivors change nothing at the ports.
+One holds the read-valid qualifier of one element's registered read select in
+the R store at 1. The rotator uses the R store's read data only in the
+pipeline stage of a valid issue, so a select that is also decoded for an
+invalid issue is never used. The other holds the weight group's clock gate
+open. Every register in the weight unit has its own enable, or is read only
+under a valid bit that stays clear while the unit is idle, so only the idle
+power changes, and the bench does not measure power.
 
 Each kind of check was seen to fail on a deliberately broken stand-in for
 ``stap_top``: in_ready high after a transfer, one output bit flipped, output
 data changed while stalled, cfg_ack dropped with cfg_req still high, the held
 access copy cleared by cfg_rst_n (caught by the reset_cfg sweep as DIAG_LOAD
 reading 0), a chirp of 6,144 cycles (chirp_cycles check), and outputs equal
-to the reference channel (depth check, 0 dB).
+to the reference channel (depth check, 0 dB). The TRAIN_MASK read-back in
+regs fails when one bit of TRAIN_MASK7 inverts on writes to the other words.
+The W1C race fails when the register port drops its internal request without
+waiting for the synchronized acknowledge, since the clk domain then carries
+out the write again shortly before cfg_ack rises.

@@ -428,6 +428,19 @@ def case_regs():
     for n in range(16):
         case.write(TRAIN_MASK + n, 0x01010101 * (n + 1) ^ 0x80000001)
         case.read(TRAIN_MASK + n)
+
+    # every mask word after each write to one of them
+    mask_patterns = [
+        lambda n: 0xFFFFFFFF,
+        lambda n: 0xAAAAAAAA if n % 2 else 0x55555555,
+        lambda n: 1 << (2 * n + 1),
+        lambda n: 0x00000000,
+    ]
+    for pattern in mask_patterns:
+        for n in range(16):
+            case.write(TRAIN_MASK + n, pattern(n))
+            for m in range(16):
+                case.read(TRAIN_MASK + m)
     case.write(CTRL, 0xFFFFFFFD)
     case.read(CTRL)
     case.write(CTRL, 0)

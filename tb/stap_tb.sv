@@ -99,6 +99,7 @@ module stap_tb;
   bit reset_min_run = 1'b0;
   bit both_resets_at_stimulus = 1'b0;
   bit overlapped_reads = 1'b0;
+  bit clear_race_run = 1'b0;
   int late_reads = 0;
   int longest_idle = 0;
   int chirps_after_idle = 0;
@@ -163,6 +164,13 @@ module stap_tb;
   int sweep_old [64];
   int sweep_new [64];
   int sweep_skipped = 0;
+
+  // W1C clear against a tag error
+  real ack_rise_ns = 0.0;
+  real tag_error_ns = -1.0;
+  int race_kept [64];
+  int race_cleared [64];
+  int race_judged = 0;
 
   // random numbers
   function automatic int unsigned random_word();
@@ -285,6 +293,7 @@ module stap_tb;
     end else if (in_chirp) begin
       in_chirp = 1'b0;
       tag_error_expected = 1'b1;
+      tag_error_ns = $realtime;
     end
   endfunction
 
@@ -403,6 +412,9 @@ module stap_tb;
     previous_cfg_ack <= cfg_ack;
     previous_cfg_rst_n <= cfg_rst_n;
   end
+
+  // acknowledge time for the W1C race
+  always @(posedge cfg_ack) ack_rise_ns = $realtime;
 
   // output back-pressure
   bit ready_phase = 1'b1;
@@ -819,6 +831,72 @@ module stap_tb;
     while (received < owed) @(negedge clk);
   endtask
 
+  // A write lands at least two cfg_clk periods before cfg_ack rises, behind the acknowledge synchronizer and the
+  // cfg_ack register, so a tag error accepted from then on must survive the clear.
+  task automatic clear_race_step(input int offset);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit acked;
+    bit source_done;
+    real write_ack_ns;
+    take_cfg_port();
+    offer_sample(9'd0, 2'd0, random_word());
+    stop_source();
+    tag_error_ns = -1.0;
+    source_done = 1'b0;
+    fork
+      begin
+        wait (cfg_req);
+        repeat (offset) @(posedge clk);
+        offer_sample(9'd300, 2'd2, random_word());
+        stop_source();
+        source_done = 1'b1;
+      end
+    join_none
+    cfg_access(1'b1, ADDR_STATUS, 32'h0000_0001, rdata, acked);
+    if (!acked) fail("STATUS write in the W1C race not acknowledged");
+    wait (source_done);
+    repeat (4) @(posedge clk);
+    write_ack_ns = ack_rise_ns;
+    cfg_read(ADDR_STATUS, status);
+    if (tag_error_ns < 0.0) begin
+      fail($sformatf("W1C race at clk cycle %0d: the wrong tag was not taken as a tag error", offset));
+    end else if (tag_error_ns >= write_ack_ns - 4.0 * CFG_HALF) begin
+      race_judged++;
+      if (!status[0])
+        fail($sformatf("tag error accepted %0.1f ns before cfg_ack rose was cleared by the W1C write",
+                       write_ack_ns - tag_error_ns));
+    end
+    if (status[0]) race_kept[offset]++;
+    else race_cleared[offset]++;
+    cfg_write(ADDR_STATUS, 32'h0000_0001);
+    tag_error_expected = 1'b0;
+    cfg_lock = 1'b0;
+  endtask
+
+  task automatic clear_race_phase();
+    player_state = "W1C clear against tag errors";
+    own_mode = 1'b1;
+    take_cfg_port();
+    clk_reset(4, 1'b0);
+    after_clk_reset();
+    cfg_write(ADDR_CTRL, 32'h0000_0001);
+    cfg_lock = 1'b0;
+    own_running = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 0; offset < sweep_cycles; offset++) begin
+        player_state = $sformatf("W1C clear with a tag error at clk cycle %0d", offset);
+        repeat (random_range(20, 80)) @(posedge clk);
+        clear_race_step(offset);
+      end
+    end
+    own_running = 1'b0;
+    for (int offset = 0; offset < sweep_cycles; offset++)
+      $display("tag error at clk cycle %0d of a W1C write: cleared %0d, kept %0d", offset, race_cleared[offset],
+               race_kept[offset]);
+    if (race_judged == 0) fail("no tag error of the W1C race came late enough to be judged");
+  endtask
+
   // end of run
   task automatic check_drained();
     player_state = "waiting for the last outputs";
@@ -931,6 +1009,8 @@ module stap_tb;
     for (int i = 0; i < 64; i++) begin
       sweep_old[i] = 0;
       sweep_new[i] = 0;
+      race_kept[i] = 0;
+      race_cleared[i] = 0;
     end
     #0.1;
 
@@ -955,6 +1035,7 @@ module stap_tb;
         reset_min_run = 1'b1;
         both_resets_at_stimulus = 1'b1;
       end
+      "regs": clear_race_run = 1'b1;
       default: ;
     endcase
     $display("test %s, seed %0d, clk period %0.3f ns, cfg_clk phase %0.4f ns", test_name, seed, clk_period,
@@ -1017,6 +1098,11 @@ module stap_tb;
     check_figures();
     if (reset_min_run) begin
       own_phase();
+      check_drained();
+      check_status();
+    end
+    if (clear_race_run) begin
+      clear_race_phase();
       check_drained();
       check_status();
     end
