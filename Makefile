@@ -1,0 +1,122 @@
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+
+OUT := build/flow
+LOGS := $(OUT)/logs
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export DESIGN_FILES
+
+OPENROAD := openroad -no_init -exit
+
+# run a stage, keep its log and its wall time, and show the log's end if it fails
+define stage
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	if ! $(1) > $(LOGS)/$(2).log 2>&1; then tail -30 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; exit 1; fi; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
+endef
+
+.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place flow ci-flow check-flow check-floorplan early image clean-flow
+
+flow: detail_place
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_1_floorplan.odb
+scan: $(OUT)/2_2_scan.odb
+pdn: $(OUT)/2_3_pdn.odb
+place: $(OUT)/3_1_global_place.odb
+resize: $(OUT)/3_2_resize.odb
+detail_place: $(OUT)/3_3_detail_place.odb
+
+# A stage reruns when the content of its inputs changes, not their dates: a fresh checkout over a
+# kept build folder then reuses every checkpoint whose sources are the same.
+define inputs_sum
+	@mkdir -p $(OUT)/sums
+	@sum=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; fi
+endef
+
+$(OUT)/sums/1_synth.sum: FORCE
+	$(call inputs_sum,$(DESIGN_FILES) design.json flow/synth.tcl flow/config.tcl)
+
+$(OUT)/1_synth.v: $(OUT)/sums/1_synth.sum
+	$(call stage,yosys -c flow/synth.tcl,1_synth)
+
+$(OUT)/sums/2_1_floorplan.sum: FORCE
+	$(call inputs_sum,flow/floorplan.tcl flow/load.tcl flow/config.tcl constraints/func.sdc)
+
+$(OUT)/2_1_floorplan.odb: $(OUT)/sums/2_1_floorplan.sum $(OUT)/1_synth.v
+	$(call stage,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
+
+$(OUT)/sums/2_2_scan.sum: FORCE
+	$(call inputs_sum,flow/scan.tcl)
+
+$(OUT)/2_2_scan.odb: $(OUT)/sums/2_2_scan.sum $(OUT)/2_1_floorplan.odb
+	$(call stage,$(OPENROAD) flow/scan.tcl,2_2_scan)
+
+$(OUT)/sums/2_3_pdn.sum: FORCE
+	$(call inputs_sum,flow/pdn.tcl)
+
+$(OUT)/2_3_pdn.odb: $(OUT)/sums/2_3_pdn.sum $(OUT)/2_2_scan.odb
+	$(call stage,$(OPENROAD) flow/pdn.tcl,2_3_pdn)
+
+$(OUT)/sums/3_1_global_place.sum: FORCE
+	$(call inputs_sum,flow/global_place.tcl)
+
+$(OUT)/3_1_global_place.odb: $(OUT)/sums/3_1_global_place.sum $(OUT)/2_3_pdn.odb
+	$(call stage,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
+
+$(OUT)/sums/3_2_resize.sum: FORCE
+	$(call inputs_sum,flow/resize.tcl)
+
+$(OUT)/3_2_resize.odb: $(OUT)/sums/3_2_resize.sum $(OUT)/3_1_global_place.odb
+	$(call stage,$(OPENROAD) flow/resize.tcl,3_2_resize)
+
+$(OUT)/sums/3_3_detail_place.sum: FORCE
+	$(call inputs_sum,flow/detail_place.tcl)
+
+$(OUT)/3_3_detail_place.odb: $(OUT)/sums/3_3_detail_place.sum $(OUT)/3_2_resize.odb
+	$(call stage,$(OPENROAD) flow/detail_place.tcl,3_3_detail_place)
+
+FORCE:
+
+# the landing checks on the flow through global placement: its own checks, the floorplan and scan
+# targets and the early sign-off, each run even when another fails
+ci-flow: place
+	$(MAKE) -k check-flow check-floorplan early ODB=3_1_global_place.odb
+
+# the checks read a database as it is and fail without one
+export ODB ?= 3_3_detail_place.odb
+check-flow:
+	$(call stage,$(OPENROAD) flow/check.tcl,check_flow)
+
+check-floorplan:
+	$(call stage,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+
+early:
+	signoff run signoff/stap.toml --early $(OUT)/$(ODB) --out $(OUT)/early
+
+image:
+	$(call stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,image)
+
+clean-flow:
+	rm -rf $(OUT)/*.odb $(OUT)/*.v $(OUT)/reports $(LOGS)
+
+# the landing checks: model, bench, mutants and coverage beside the flow through global placement
+test-model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py --check
+
+test-signoff:
+	signoff run signoff/stap.toml --only lock,design,bench,mutants,coverage -j 6
+
+ci:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory test-signoff > build/ci-signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) --no-print-directory test-model || status=1; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$signoff_job || status=1; \
+	cat build/ci-signoff.log; \
+	exit $$status

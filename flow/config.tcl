@@ -1,0 +1,57 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+# macro views come from the kit's SRAM folder first, because the platform lacks the two-port macro and
+# its single-port Liberty gives outputs a max_capacitance of 6.4e-14 pF, which stops the resizer (RSZ-0169)
+proc macro_view {master kind {corner ""}} {
+    foreach dir [list $::sram_dir $::platform_dir] {
+        if {$kind eq "lef"} {
+            set path $dir/lef/$master.lef
+        } else {
+            set path $dir/lib/${master}_[dict get $::macro_corners $corner].lib
+        }
+        if {[file exists $path]} { return $path }
+    }
+    error "no $kind view of $master"
+}
+
+proc cell_lib {corner} {
+    return $::platform_dir/lib/sg13g2_stdcell_[dict get $::corners $corner].lib
+}
+
+# synthesis
+set top stap_top
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_target_ps 7042
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_flops 4
+
+# floorplan
+set core_width 2570.0
+set core_height 1715.0
+set core_margin 20.0
+set macro_row_gap 80.0
+set macro_centre_gap 80.0
+set macro_halo 8.0
+set signal_layers {Metal2 Metal5}
+set pin_layers {Metal3 Metal2}
+set channel_region_type INCLUSIVE
+set tie_fanout 8
+
+# power grid
+set rail_width 0.44
+set macro_stripe {width 2.0 pitch 10.0}
+set top_stripe {width 4.0 pitch 75.6 offset 13.6}
+set ring {width 5.0 spacing 2.0 offset 2.0}
+
+# placement
+set threads 8
+set place_density 0.60
+set timing_driven 1

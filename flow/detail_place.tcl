@@ -1,0 +1,10 @@
+source flow/load.tcl
+load_stage 3_2_resize.odb
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 3_3_detail_place
+report_stage 3_3_detail_place

@@ -1,0 +1,15 @@
+source flow/load.tcl
+load_stage 3_1_global_place.odb
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# scan_en and test_mode are left free here, since repair skips nets under case analysis and
+# their trees would stay unbuffered
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# a buffer at every port, then slew, capacitance and fanout repair
+buffer_ports -inputs -outputs
+repair_design
+
+save_stage 3_2_resize
+report_stage 3_2_resize
