@@ -46,8 +46,9 @@ Findings
        transfer, so port B misses the accept cycle and the first snapshot
        pairs the sample with a stale word.
      - serious
-     - Port B reads one cycle after the accept from the registered bin and
-       channel, port A writes one cycle later, and gates open from a
+     - Port B reads after the accept from the registered bin and channel
+       (two cycles after it, since the input is registered), port A writes one
+       cycle later, and gates open from a
        registered transfer.
      - bench run ``workload`` (3,000 idle cycles, then two chirps, on RTL;
        on gates with the netlist runs of sign-off)

@@ -374,7 +374,7 @@ Where requests meet
      - that chirp does not start a frame; the next chirp does
    * - a WEIGHT read and the weight swap in the same cycle
      - the read returns the set from before the swap; the swap takes effect
-       in the cycle after the accept of bin 0 channel 0, and a read carried
+       two cycles after the accept of bin 0 channel 0, and a read carried
        out from then on returns the new set
    * - STATUS W1C write and the event that sets the bit in the same cycle
      - the bit stays set
@@ -382,7 +382,7 @@ Where requests meet
      - the array finishes its set; STATUS.LATE is set; the chirp stores no
        training snapshot
    * - chirp buffer read and write of one bank
-     - port B reads one cycle after the accept, port A writes one cycle
+     - port B reads two cycles after the accept, port A writes one cycle
        later; the next accept is two cycles later, so read and write never
        meet on one address in one cycle
    * - training buffer write and the array's read

@@ -28,8 +28,10 @@ in order, and the bins arrive in order from 0 to 511. The block accepts at
 most one sample every two cycles, so a chirp lasts at least 4,096 cycles.
 
 Each accepted sample is paired with the sample of the same bin and channel
-from the previous chirp. That sample is read from the chirp buffer one cycle
-after the accept, and the new sample is written in its place one cycle later.
+from the previous chirp. The accepted sample is registered at the port, that
+sample is read from the chirp buffer two cycles after the accept from the
+registered bin and channel, and the new sample is written in its place one
+cycle later.
 The eight values of a bin form its snapshot
 
     x = [cur1, cur2, cur3, prev0, prev1, prev2, prev3 | cur0]
@@ -129,9 +131,10 @@ Working copies
 ~~~~~~~~~~~~~~
 
 FORGET, SCALE, DIAG_LOAD and the sixteen TRAIN_MASK words are copied into
-working registers at each chirp start, in the cycle of the accept of bin 0
-channel 0. A register write that reaches the clk domain in that same cycle
-applies from the next chirp. The chirp's mask copy decides the training bins,
+working registers at each chirp start, in the cycle after the accept of
+bin 0 channel 0. A register access that reaches the clk domain in that
+cycle is held for one cycle, so the copies always take the value from before
+the write, and the write applies from the next chirp. The chirp's mask copy decides the training bins,
 its FORGET and SCALE copies apply to the set that starts with it, and its
 DIAG_LOAD copy applies when it starts a frame.
 
@@ -207,7 +210,49 @@ The 14-cycle bound
 A row's diagonal update and rotation parameters must be back at most 14
 cycles after its operands issue to the boundary processor, register stages
 included. ``stap_boundary`` asserts this bound in simulation on every
-operation.
+operation, so every bench run exercises it.
+
+The boundary processor issues one operation every 8 cycles (12 with
+ROT_MULTS = 4) and shares four two-stage multipliers between the squares of
+xb, sqrt(lambda) xb, the table interpolation, the scaled products and the
+per-row terms. Counted from the issue register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - result
+   * - 0
+     - operands issued
+   * - 3
+     - A and its leading-zero count
+   * - 11
+     - c, cl and sqrt(lambda) s at the rotator, which forms their sums
+       and differences behind its parameter queue
+   * - 12
+     - s at the rotator
+   * - 13
+     - rm, a, y and e written to the row state (bound 14)
+
+lambda a is formed 9 cycles after the issue and sqrt(lambda) rm and
+lambda rm after 17, off the recursion, since the row's next update is a whole
+schedule period later. The first free slots of a set form the same three
+terms for every row with the set's FORGET, and sqrt(lambda) is found bit by
+bit in 16 cycles after the set starts.
+
+Schedule
+~~~~~~~~
+
+In each period the rotator carries out the row groups of 7, 6, 5, 4, 3, 2 and
+1 rotations, in a fixed circle order of the rows, so that row i's group for a
+snapshot starts after the boundary result of row i for that snapshot is back.
+The period is 56 cycles with ROT_MULTS = 5 or 6 (order 0, 6, 1, 3, 2, 5, 4) and
+84 cycles with ROT_MULTS = 4 (order 0, 6, 1, 4, 2, 5, 3). Row 6 finishes its
+snapshot 182 (189) cycles after row 0 starts it. In unit simulation a set of
+64 snapshots takes 3,750 cycles from set_start to set_done with ROT_MULTS = 5,
+a set of 42 takes 3,710 with ROT_MULTS = 4 (after the extra input
+register stages of the first placement runs), and the weight unit then needs 80
+cycles, within the cycle budget below.
 
 Number formats and arithmetic
 -----------------------------
@@ -542,3 +587,51 @@ clock at the slow corner, and their inputs need 0.85 to 1.03 ns of hold there.
 Each macro's read data is therefore captured in flops placed in the channel
 directly below it, with nothing between pin and flop, and the macro clock pins
 are to be tapped from the tree about 0.8 ns ahead of the registers.
+
+Size
+----
+
+The first synthesis of the full RTL (Yosys, flat, mapped to the slow
+library) gave 65,979 cells with ROT_MULTS = 5 and 64,631 with ROT_MULTS = 4,
+against the requirements' estimate of 31,000. ROT_MULTS is therefore 4, the
+value nearest that estimate, and TRAIN_MAX is 42. The design is about twice
+the estimate with any ROT_MULTS, so the planned size is corrected to the
+measured one rather than the design being cut. The flow's synthesis counts by
+unit (``build/flow/reports/synth_by_unit.txt``) put about 4,900 of the 9,400
+flops and 16 of the 32 multiplier halves in the QRD array, 1,100 flops and 8
+in the weight unit, and 1,000 flops and 8 in the cancel unit. The register
+file holds the sixteen TRAIN_MASK words and their per-chirp working copy
+(1,024 flops), which the specification's copy at chirp start requires.
+
+Floorplan
+---------
+
+The ten macros cover 0.956 mm2. After detailed placement the standard cells,
+scan flops included, take 1.15 mm2. Clock tree and timing repair add 15 to
+20%, and the ECO may add 2% more, so the cells are budgeted at 1.37 mm2. At
+the specification's 53% utilization of cells and macros over the core, the
+core is (1.37 + 0.956) / 0.53 = 4.39 mm2, which at 3:2 with the long edge
+east-west gives 2,570 x 1,715 um (4.41 mm2). The die adds a 20 um margin on
+each side for the supply ring. These figures are from the placement runs
+recorded in ``runs/``, and the outline is fixed at RTL freeze.
+
+The macros stand in five rows along the north edge, all R0 so that their pins
+face south. From north to south the rows are the two training buffer halves,
+then chirp buffer channels 3, 2, 1 and 0, with even-bin banks on the west and
+odd-bin banks on the east and an 80 um gap between them. Rows are 80 um apart.
+Each channel below a row holds that row's address, write data and read
+capture flops and the 2:1 read mux of its two banks, kept there by a soft
+placement blockage and a region that records those flops. Below the stack the
+logic runs west to east from the input front end to the cancel unit, with the
+array in the middle next to the clock pin.
+
+Samples enter on the west edge and leave on the east. The register port,
+clocks, resets, scan pins and test_mode are on the south edge, with clk at
+its middle. Signals route on Metal2 to Metal5, with Metal1 left to the cells'
+pins and rails.
+
+The grid has Metal1 rails, Metal5 stripes that cross the macros' Metal4
+supply pins, and TopMetal1 stripes, which are the block's supply pins. The
+block draws nothing on TopMetal2. The static IR drop is to be measured with
+the supply fed only where the chip top's TopMetal2 straps cross the TopMetal1
+pins.

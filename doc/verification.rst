@@ -275,3 +275,14 @@ regs fails when one bit of TRAIN_MASK7 inverts on writes to the other words.
 The W1C race fails when the register port drops its internal request without
 waiting for the synchronized acknowledge, since the clk domain then carries
 out the write again shortly before cfg_ack rises.
+
+Known weaknesses
+----------------
+
+A weight unit whose accumulator starts at 2047 instead of 2048 (rounding
+half down in back-substitution) passes every run: the vectors meet an exact
+tie in back-substitution too seldom to show it. That change was checked
+instead by comparing the weight unit before and after its last timing
+change over 150,000 random solves weighted towards ties, which is a check of
+the RTL against its earlier self and not a bench run. Coverage and mutants
+are measured on RTL only; gate-level runs are not made yet.

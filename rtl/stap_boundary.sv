@@ -48,11 +48,8 @@ module stap_boundary
   output logic [15:0]        rotation_cl,
   output logic signed [15:0] rotation_sls_re,
   output logic signed [15:0] rotation_sls_im,
-  output logic signed [16:0] rotation_sls_sum,
   output logic signed [15:0] rotation_s_re,
   output logic signed [15:0] rotation_s_im,
-  output logic signed [16:0] rotation_s_im_neg,
-  output logic signed [16:0] rotation_s_diff,
 
   output logic               idle
 );
@@ -113,8 +110,13 @@ module stap_boundary
   logic signed [15:0] xl_re;
   logic signed [15:0] xl_im;
   logic [16:0]       y_q;
-  logic [3:0]        exponent_row;
   logic [16:0]       r_new;
+
+  // parameter shifts, formed as soon as their exponents are known
+  logic [4:0]        round_params;
+  logic [4:0]        shift_params;
+  logic [4:0]        round_diagonal;
+  logic [5:0]        shift_diagonal;
 
   // multipliers
   logic               op_go    [MULTS];
@@ -321,14 +323,14 @@ module stap_boundary
     if (valid[7])
       product_add[0] = 36'sd32768;
     if (valid[9]) begin
-      product_add[0] = 36'sd1 <<< (16 + exponent_row - exponent_norm);
-      product_add[1] = 36'sd1 <<< (16 + exponent_row - exponent_norm);
-      product_add[2] = 36'sd1 <<< (16 - exponent_norm);
-      product_add[3] = 36'sd1 <<< (16 - exponent_norm);
+      product_add[0] = 36'sd1 <<< round_diagonal;
+      product_add[1] = 36'sd1 <<< round_diagonal;
+      product_add[2] = 36'sd1 <<< round_params;
+      product_add[3] = 36'sd1 <<< round_params;
     end
     if (valid[10]) begin
-      product_add[2] = 36'sd1 <<< (16 - exponent_norm);
-      product_add[3] = 36'sd1 <<< (16 - exponent_norm);
+      product_add[2] = 36'sd1 <<< round_params;
+      product_add[3] = 36'sd1 <<< round_params;
     end
     if (valid[11])
       product_add[3] = 36'sd32768;
@@ -395,14 +397,17 @@ module stap_boundary
       zero_norm     <= (a_sat == 32'd0);
       exponent_norm <= leading_zeros[4:1];
       mantissa_norm <= a_sat << {leading_zeros[4:1], 1'b0};
+      round_params  <= 5'd16 - 5'(leading_zeros[4:1]);
+      shift_params  <= 5'd17 - 5'(leading_zeros[4:1]);
     end
     if (valid[4]) begin
       xl_re <= product[0][31:16];
       xl_im <= product[1][31:16];
     end
     if (valid[7]) begin
-      y_q          <= product[0][33] ? 17'h1FFFF : product[0][32:16];
-      exponent_row <= state_exponent;
+      y_q            <= product[0][33] ? 17'h1FFFF : product[0][32:16];
+      round_diagonal <= 5'(6'd16 + 6'(state_exponent) - 6'(exponent_norm));
+      shift_diagonal <= 6'd17 + 6'(state_exponent) - 6'(exponent_norm);
     end
     if (valid[11]) begin
       a_late        <= a_norm;
@@ -414,13 +419,8 @@ module stap_boundary
   end
 
   // rotation parameters, the first half at stage 10 and the second at 11
-  logic [4:0]         shift_params;
-  logic [5:0]         shift_diagonal;
   logic signed [15:0] s_re;
   logic signed [15:0] s_im;
-
-  assign shift_params   = 5'd17 - 5'(exponent_norm);
-  assign shift_diagonal = 6'd17 + 6'(exponent_row) - 6'(exponent_norm);
 
   always_comb begin
     rotation_write_first  = valid[10] && kind1 == OP_UPDATE;
@@ -442,11 +442,8 @@ module stap_boundary
       s_re            = sat16(product[2] >>> shift_params);
       s_im            = sat16(product[3] >>> shift_params);
     end
-    rotation_sls_sum  = 17'(rotation_sls_re) + 17'(rotation_sls_im);
-    rotation_s_re     = s_re;
-    rotation_s_im     = s_im;
-    rotation_s_im_neg = -17'(s_im);
-    rotation_s_diff   = 17'(s_re) - 17'(s_im);
+    rotation_s_re   = s_re;
+    rotation_s_im   = s_im;
   end
 
   // row state writes

@@ -37,10 +37,13 @@ module stap_cancel (
   logic signed [31:0] product [4];
   logic signed [32:0] sum_real;
   logic signed [32:0] sum_imag;
-  logic signed [35:0] acc_real;
-  logic signed [35:0] acc_imag;
-  logic signed [35:0] round_real;
-  logic signed [35:0] round_imag;
+  logic [35:0]        addend [2];
+  logic [17:0]        acc_low [2];
+  logic [17:0]        acc_high [2];
+  logic               acc_carry [2];
+  logic [17:0]        rounded_high [2];
+  logic signed [23:0] round_real;
+  logic signed [23:0] round_imag;
   logic [15:0]        result_real;
   logic [15:0]        result_imag;
   logic [4:0]         stage_valid;
@@ -50,7 +53,7 @@ module stap_cancel (
   logic               result_valid;
   logic [31:0]        result_data;
   logic [8:0]         result_bin;
-  logic [40:0]        fifo [4];
+  logic [41:0]        fifo [4];
   logic [1:0]         write_pointer;
   logic [1:0]         read_pointer;
   logic [2:0]         fifo_count;
@@ -140,16 +143,25 @@ module stap_cancel (
     sum_imag <= 33'(product[2]) + 33'(product[3]);
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      if (stage_first[2]) begin
-        acc_real <= -36'(sum_real);
-        acc_imag <= -36'(sum_imag);
-      end else begin
-        acc_real <= acc_real - 36'(sum_real);
-        acc_imag <= acc_imag - 36'(sum_imag);
+  // The accumulator is kept in two halves with the carry between them registered, which halves its
+  // loop. It starts at 2048, so the rounding only adds the last carry.
+  assign addend[0] = ~36'(sum_real);
+  assign addend[1] = ~36'(sum_imag);
+
+  for (genvar part = 0; part < 2; part++) begin : g_accumulate
+    always_ff @(posedge clk) begin
+      if (stage_valid[2]) begin
+        if (stage_first[2]) begin
+          {acc_carry[part], acc_low[part]} <= 19'd2048 + 19'(addend[part][17:0]) + 19'd1;
+          acc_high[part] <= addend[part][35:18];
+        end else begin
+          {acc_carry[part], acc_low[part]} <= 19'(acc_low[part]) + 19'(addend[part][17:0]) + 19'd1;
+          acc_high[part] <= acc_high[part] + addend[part][35:18] + 18'(acc_carry[part]);
+        end
       end
     end
+
+    assign rounded_high[part] = acc_high[part] + 18'(acc_carry[part]);
   end
 
   // slot flags along the pipeline
@@ -171,20 +183,20 @@ module stap_cancel (
   end
 
   // round to nearest and saturate
-  assign round_real = (acc_real + 36'sd2048) >>> 12;
-  assign round_imag = (acc_imag + 36'sd2048) >>> 12;
+  assign round_real = {rounded_high[0], acc_low[0][17:12]};
+  assign round_imag = {rounded_high[1], acc_low[1][17:12]};
 
   always_comb begin
-    if (round_real > 36'sd32767) begin
+    if (round_real > 24'sd32767) begin
       result_real = 16'h7FFF;
-    end else if (round_real < -36'sd32768) begin
+    end else if (round_real < -24'sd32768) begin
       result_real = 16'h8000;
     end else begin
       result_real = round_real[15:0];
     end
-    if (round_imag > 36'sd32767) begin
+    if (round_imag > 24'sd32767) begin
       result_imag = 16'h7FFF;
-    end else if (round_imag < -36'sd32768) begin
+    end else if (round_imag < -24'sd32768) begin
       result_imag = 16'h8000;
     end else begin
       result_imag = round_imag[15:0];
@@ -215,7 +227,7 @@ module stap_cancel (
         fifo[i] <= '0;
       end
     end else if (push) begin
-      fifo[write_pointer] <= {result_bin, result_data};
+      fifo[write_pointer] <= {result_bin == 9'd511, result_bin, result_data};
     end
   end
 
@@ -244,7 +256,7 @@ module stap_cancel (
   assign out_valid = fifo_count != 3'd0;
   assign out_data = fifo[read_pointer][31:0];
   assign out_bin = fifo[read_pointer][40:32];
-  assign out_last = out_bin == 9'd511;
+  assign out_last = fifo[read_pointer][41];
 
   assign active = snapshot_valid | second_slot | operand_valid | (|stage_valid) | result_valid | out_valid;
 

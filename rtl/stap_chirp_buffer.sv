@@ -14,7 +14,7 @@ module stap_chirp_buffer (
   logic [2:0]  write_bank;
   logic [7:0]  write_address;
   logic [31:0] write_data;
-  logic        odd_bin;
+  logic [3:0]  odd_select;
   logic [31:0] read_data [8];
   logic [31:0] captured [8];
 
@@ -33,7 +33,14 @@ module stap_chirp_buffer (
     write_bank <= read_bank;
     write_address <= sample_bin[8:1];
     write_data <= sample_data;
-    odd_bin <= write_bank[0];
+  end
+
+  // each row decodes its own select, so that no one flop drives all four rows
+  // a row that does not hold the sample's channel picks either bank, since the snapshot discards it
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      odd_select[row] <= write_bank == {2'(row), 1'b1};
+    end
   end
 
   // banks, 2 x channel + bin[0]
@@ -54,9 +61,11 @@ module stap_chirp_buffer (
     end
   end
 
-  // one 2:1 mux per macro row
+  // one registered 2:1 mux per macro row
   for (genvar row = 0; row < 4; row++) begin : g_row
-    assign previous_rows[32 * row +: 32] = odd_bin ? captured[2 * row + 1] : captured[2 * row];
+    always_ff @(posedge clk) begin
+      previous_rows[32 * row +: 32] <= odd_select[row] ? captured[2 * row + 1] : captured[2 * row];
+    end
   end
 
   assign active = write_valid;

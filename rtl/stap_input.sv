@@ -19,30 +19,56 @@ module stap_input (
   output logic [1:0]  sample_chan
 );
 
-  logic       transfer;
-  logic       start_tag;
-  logic       in_sequence;
-  logic       in_chirp;
-  logic [1:0] expected_chan;
-  logic       follow;
-  logic       accept;
-  logic       bin_end;
-  logic       bin_open;
-  logic       bin_open_next;
-  logic       abandon;
-  logic [2:0] bins_held;
-  logic [2:0] bins_held_next;
+  logic        transfer;
+  logic        port_transfer;
+  logic [31:0] port_data;
+  logic [8:0]  port_bin;
+  logic [1:0]  port_chan;
+  logic        start_tag;
+  logic        in_sequence;
+  logic        in_chirp;
+  logic [1:0]  expected_chan;
+  logic        follow;
+  logic        accept;
+  logic        bin_end;
+  logic        bin_open;
+  logic        bin_open_next;
+  logic        abandon;
+  logic [2:0]  bins_held;
+  logic [2:0]  bins_held_next;
+  logic [2:0]  bins_kept;
+  logic [2:0]  bins_popped;
+  logic        room_kept;
+  logic        room_popped;
 
   assign transfer = in_valid & in_ready;
-  assign start_tag = (in_bin == 9'd0) & (in_chan == 2'd0);
-  assign in_sequence = (in_bin == expected_bin) & (in_chan == expected_chan);
+
+  // port registers, the tags are checked in the cycle after the transfer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_transfer <= 1'b0;
+    end else begin
+      port_transfer <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      port_data <= in_data;
+      port_bin <= in_bin;
+      port_chan <= in_chan;
+    end
+  end
+
+  assign start_tag = (port_bin == 9'd0) & (port_chan == 2'd0);
+  assign in_sequence = (port_bin == expected_bin) & (port_chan == expected_chan);
 
   // classify the transfer
-  assign chirp_start = transfer & start_tag;
-  assign follow = transfer & in_chirp & !start_tag & in_sequence;
-  assign tag_error = transfer & in_chirp & !start_tag & !in_sequence;
+  assign chirp_start = port_transfer & start_tag;
+  assign follow = port_transfer & in_chirp & !start_tag & in_sequence;
+  assign tag_error = port_transfer & in_chirp & !start_tag & !in_sequence;
   assign accept = chirp_start | follow;
-  assign bin_start = accept & (in_chan == 2'd0);
+  assign bin_start = accept & (port_chan == 2'd0);
   assign bin_end = follow & (expected_chan == 2'd3);
   assign chirp_complete = bin_end & (expected_bin == 9'd511);
 
@@ -69,9 +95,14 @@ module stap_input (
   end
 
   // output credit, one slot per bin from its channel 0 until its output leaves
+  // out_ready arrives late in the cycle, so both outcomes of a pop are formed ahead and it only selects
   assign abandon = bin_open & (tag_error | chirp_start);
   assign bin_open_next = bin_start | (bin_open & !bin_end & !tag_error);
-  assign bins_held_next = bins_held + {2'd0, bin_start} - {2'd0, abandon} - {2'd0, output_pop};
+  assign bins_kept = bins_held + {2'd0, bin_start} - {2'd0, abandon};
+  assign bins_popped = bins_kept - 3'd1;
+  assign bins_held_next = output_pop ? bins_popped : bins_kept;
+  assign room_kept = bin_open_next | (bins_kept < 3'd4);
+  assign room_popped = bin_open_next | (bins_popped < 3'd4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,7 +112,7 @@ module stap_input (
     end else begin
       bin_open <= bin_open_next;
       bins_held <= bins_held_next;
-      in_ready <= enable & !transfer & (bin_open_next | (bins_held_next < 3'd4));
+      in_ready <= enable & !transfer & (output_pop ? room_popped : room_kept);
     end
   end
 
@@ -96,9 +127,9 @@ module stap_input (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      sample_data <= in_data;
-      sample_bin <= in_bin;
-      sample_chan <= in_chan;
+      sample_data <= port_data;
+      sample_bin <= port_bin;
+      sample_chan <= port_chan;
     end
   end
 

@@ -3,7 +3,7 @@ package stap_pkg;
   // rotator multipliers (4, 5 or 6)
   parameter int ROT_MULTS = 4;
   parameter int TRAIN_MAX = (ROT_MULTS >= 5) ? 64 : 42;
-  parameter int TRAIN_READ_LATENCY = 2;
+  parameter int TRAIN_READ_LATENCY = 5;
 
   // boundary operation kinds
   typedef enum logic [1:0] {
@@ -25,13 +25,6 @@ package stap_pkg;
         root = trial;
     end
     return 18'((root + 22'd1) >> 1);
-  endfunction
-
-  // array input, rnd(sample, 3 + scale)
-  function automatic logic signed [15:0] round_sample(input logic signed [15:0] sample, input logic [2:0] scale);
-    logic signed [16:0] biased;
-    biased = 17'(sample) + (17'sd4 <<< scale);
-    return 16'(biased >>> (3 + scale));
   endfunction
 
 endpackage

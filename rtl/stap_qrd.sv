@@ -115,7 +115,30 @@ module stap_qrd
     .train_address   (train_address)
   );
 
-  // boundary operand, row 0 straight from the training buffer
+  // row 0 input, rnd(sample, 3 + SCALE) formed as the shifted sample plus the first bit shifted out,
+  // in two register stages between the training buffer and the array
+  logic signed [15:0] train_shifted [4];
+  logic [3:0]         train_round;
+  logic [63:0]        train_sample;
+
+  for (genvar part = 0; part < 4; part++) begin : g_train_part
+    logic [2:0] part_scale;
+
+    // Each part keeps its own copy of the set's SCALE, which is kept from merging, so that no one
+    // flop drives all four shifters. The copy trails scale_q by a cycle, long before the first read.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      part_scale <= scale_q;
+    end
+
+    always_ff @(posedge clk) begin
+      train_shifted[part] <= $signed(train_data[16 * part +: 16]) >>> (3 + part_scale);
+      train_round[part]   <= train_data[16 * part + 2 + part_scale];
+      train_sample[16 * part +: 16] <= train_shifted[part] + 16'(train_round[part]);
+    end
+  end
+
+  // boundary operand
   logic        issue_valid;
   op_kind_t    issue_kind;
   logic [2:0]  issue_row;
@@ -127,7 +150,7 @@ module stap_qrd
     issue_kind  = frame_start ? OP_RELOAD : slot_kind;
     issue_row   = frame_start ? 3'd0 : slot_row;
     if (slot_row == 3'd0)
-      issue_operand = {round_sample(train_data[63:48], scale_q), round_sample(train_data[47:32], scale_q)};
+      issue_operand = train_sample[63:32];
     else
       issue_operand = vector_operand;
   end
@@ -163,11 +186,8 @@ module stap_qrd
   logic [15:0]        param_cl;
   logic signed [15:0] param_sls_re;
   logic signed [15:0] param_sls_im;
-  logic signed [16:0] param_sls_sum;
   logic signed [15:0] param_s_re;
   logic signed [15:0] param_s_im;
-  logic signed [16:0] param_s_im_neg;
-  logic signed [16:0] param_s_diff;
   logic               boundary_idle;
 
   stap_boundary u_boundary (
@@ -211,11 +231,8 @@ module stap_qrd
     .rotation_cl           (param_cl),
     .rotation_sls_re       (param_sls_re),
     .rotation_sls_im       (param_sls_im),
-    .rotation_sls_sum      (param_sls_sum),
     .rotation_s_re         (param_s_re),
     .rotation_s_im         (param_s_im),
-    .rotation_s_im_neg     (param_s_im_neg),
-    .rotation_s_diff       (param_s_diff),
     .idle                  (boundary_idle)
   );
 
@@ -230,12 +247,11 @@ module stap_qrd
     .clk                (clk),
     .rst_n              (rst_n),
     .flush              (frame_start),
-    .scale              (scale_q),
     .issue_valid        (rotation_valid),
     .issue_row          (rotation_row),
     .issue_column       (rotation_column),
     .issue_final        (rotation_final),
-    .train_data         (train_data),
+    .train_sample       (train_sample),
     .read_data          (read_data),
     .write_valid        (write_valid),
     .write_row          (write_row),
@@ -249,11 +265,8 @@ module stap_qrd
     .param_cl           (param_cl),
     .param_sls_re       (param_sls_re),
     .param_sls_im       (param_sls_im),
-    .param_sls_sum      (param_sls_sum),
     .param_s_re         (param_s_re),
     .param_s_im         (param_s_im),
-    .param_s_im_neg     (param_s_im_neg),
-    .param_s_diff       (param_s_diff),
     .operand_row        (slot_row),
     .operand_data       (vector_operand)
   );

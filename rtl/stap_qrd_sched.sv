@@ -20,7 +20,7 @@ module stap_qrd_sched
   output logic [7:0] train_address
 );
 
-  // the counters run four cycles ahead of the rotator issue. A period holds the
+  // the counters run TRAIN_READ_LATENCY + 2 cycles ahead of the rotator issue. A period holds the
   // row groups in circle order, and row i works on snapshot period - GROUP_LAG[i].
   // Boundary slot s serves row SLOT_ROW[s] for snapshot period - SLOT_LAG[row],
   // and the free slots ahead of the first updates form lambda a, sqrt(lambda) r
@@ -39,6 +39,8 @@ module stap_qrd_sched
   localparam int START_POSITION = (ROT_MULTS == 4) ? 2 : 3;
   localparam int START_SLOT     = (ROT_MULTS == 4) ? 1 : 2;
   localparam int START_SLOT_AGE = (ROT_MULTS == 4) ? 10 : 5;
+  localparam int ROTATION_DELAY = TRAIN_READ_LATENCY + 1;
+  localparam int BOUNDARY_DELAY = TRAIN_READ_LATENCY;
 
   logic              running;
   logic [6:0]        phase;
@@ -157,40 +159,41 @@ module stap_qrd_sched
   end
 
   // delay lines up to issue
-  logic       rotation_valid_d [3];
-  logic [2:0] rotation_row_d   [3];
-  logic [2:0] rotation_column_d[3];
-  logic       rotation_final_d [3];
-  logic [5:0] rotation_snapshot_d[3];
-  logic       boundary_valid_d [2];
-  op_kind_t   boundary_kind_d  [2];
-  logic [2:0] boundary_row_d   [2];
+  logic       rotation_valid_d   [ROTATION_DELAY];
+  logic [2:0] rotation_row_d     [ROTATION_DELAY];
+  logic [2:0] rotation_column_d  [ROTATION_DELAY];
+  logic       rotation_final_d   [ROTATION_DELAY];
+  logic [5:0] rotation_snapshot_d[2];
+  logic       boundary_valid_d   [BOUNDARY_DELAY];
+  op_kind_t   boundary_kind_d    [BOUNDARY_DELAY];
+  logic [2:0] boundary_row_d     [BOUNDARY_DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 3; k++)
+      for (int k = 0; k < ROTATION_DELAY; k++)
         rotation_valid_d[k] <= 1'b0;
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < BOUNDARY_DELAY; k++)
         boundary_valid_d[k] <= 1'b0;
       rotation_valid <= 1'b0;
       boundary_valid <= 1'b0;
       train_read     <= 1'b0;
     end else if (abort) begin
-      for (int k = 0; k < 3; k++)
+      for (int k = 0; k < ROTATION_DELAY; k++)
         rotation_valid_d[k] <= 1'b0;
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < BOUNDARY_DELAY; k++)
         boundary_valid_d[k] <= 1'b0;
       rotation_valid <= 1'b0;
       boundary_valid <= 1'b0;
       train_read     <= 1'b0;
     end else begin
       rotation_valid_d[0] <= rotation_event;
-      rotation_valid_d[1] <= rotation_valid_d[0];
-      rotation_valid_d[2] <= rotation_valid_d[1];
-      rotation_valid      <= rotation_valid_d[2];
+      for (int k = 1; k < ROTATION_DELAY; k++)
+        rotation_valid_d[k] <= rotation_valid_d[k-1];
+      rotation_valid      <= rotation_valid_d[ROTATION_DELAY-1];
       boundary_valid_d[0] <= update_event || preform_event;
-      boundary_valid_d[1] <= boundary_valid_d[0];
-      boundary_valid      <= boundary_valid_d[1];
+      for (int k = 1; k < BOUNDARY_DELAY; k++)
+        boundary_valid_d[k] <= boundary_valid_d[k-1];
+      boundary_valid      <= boundary_valid_d[BOUNDARY_DELAY-1];
       train_read          <= (update_event && slot_event_row == 3'd0)
                              || (rotation_valid_d[1] && rotation_row_d[1] == 3'd0);
     end
@@ -201,24 +204,27 @@ module stap_qrd_sched
     rotation_column_d[0]   <= rotation_event_column;
     rotation_final_d[0]    <= rotation_event_final;
     rotation_snapshot_d[0] <= rotation_snapshot[5:0];
-    for (int k = 1; k < 3; k++) begin
-      rotation_row_d[k]      <= rotation_row_d[k-1];
-      rotation_column_d[k]   <= rotation_column_d[k-1];
-      rotation_final_d[k]    <= rotation_final_d[k-1];
-      rotation_snapshot_d[k] <= rotation_snapshot_d[k-1];
+    rotation_snapshot_d[1] <= rotation_snapshot_d[0];
+    for (int k = 1; k < ROTATION_DELAY; k++) begin
+      rotation_row_d[k]    <= rotation_row_d[k-1];
+      rotation_column_d[k] <= rotation_column_d[k-1];
+      rotation_final_d[k]  <= rotation_final_d[k-1];
     end
-    rotation_row    <= rotation_row_d[2];
-    rotation_column <= rotation_column_d[2];
-    rotation_final  <= rotation_final_d[2];
+    rotation_row    <= rotation_row_d[ROTATION_DELAY-1];
+    rotation_column <= rotation_column_d[ROTATION_DELAY-1];
+    rotation_final  <= rotation_final_d[ROTATION_DELAY-1];
 
     boundary_kind_d[0] <= update_event ? OP_UPDATE : OP_PREFORM;
     boundary_row_d[0]  <= update_event ? slot_event_row : preform_row;
-    boundary_kind_d[1] <= boundary_kind_d[0];
-    boundary_row_d[1]  <= boundary_row_d[0];
-    boundary_kind      <= boundary_kind_d[1];
-    boundary_row       <= boundary_row_d[1];
+    for (int k = 1; k < BOUNDARY_DELAY; k++) begin
+      boundary_kind_d[k] <= boundary_kind_d[k-1];
+      boundary_row_d[k]  <= boundary_row_d[k-1];
+    end
+    boundary_kind      <= boundary_kind_d[BOUNDARY_DELAY-1];
+    boundary_row       <= boundary_row_d[BOUNDARY_DELAY-1];
 
-    // row 0 reads: the boundary operand three cycles ahead, rotations one cycle ahead
+    // row 0 reads, requested at the boundary slot event and two cycles after a rotation event,
+    // so that the word arrives as the array takes it
     if (update_event && slot_event_row == 3'd0)
       train_address <= {slot_snapshot[5:0], channel_of(3'd0)};
     else

@@ -4,14 +4,13 @@ module stap_rotator
   input  logic               clk,
   input  logic               rst_n,
   input  logic               flush,
-  input  logic [2:0]         scale,
 
   input  logic               issue_valid,
   input  logic [2:0]         issue_row,
   input  logic [2:0]         issue_column,
   input  logic               issue_final,
 
-  input  logic [63:0]        train_data,
+  input  logic [63:0]        train_sample,
   input  logic [31:0]        read_data,
 
   output logic               write_valid,
@@ -27,11 +26,8 @@ module stap_rotator
   input  logic [15:0]        param_cl,
   input  logic signed [15:0] param_sls_re,
   input  logic signed [15:0] param_sls_im,
-  input  logic signed [16:0] param_sls_sum,
   input  logic signed [15:0] param_s_re,
   input  logic signed [15:0] param_s_im,
-  input  logic signed [16:0] param_s_im_neg,
-  input  logic signed [16:0] param_s_diff,
 
   input  logic [2:0]         operand_row,
   output logic [31:0]        operand_data
@@ -78,11 +74,8 @@ module stap_rotator
   logic [15:0]        queue_cl      [2];
   logic signed [15:0] queue_sls_re  [2];
   logic signed [15:0] queue_sls_im  [2];
-  logic signed [16:0] queue_sls_sum [2];
   logic signed [15:0] queue_s_re    [2];
   logic signed [15:0] queue_s_im    [2];
-  logic signed [16:0] queue_s_im_neg[2];
-  logic signed [16:0] queue_s_diff  [2];
   logic [2:0]         queue_row     [2];
   logic               write_pointer;
   logic               read_pointer;
@@ -93,14 +86,11 @@ module stap_rotator
       queue_cl[write_pointer]      <= param_cl;
       queue_sls_re[write_pointer]  <= param_sls_re;
       queue_sls_im[write_pointer]  <= param_sls_im;
-      queue_sls_sum[write_pointer] <= param_sls_sum;
       queue_row[write_pointer]     <= param_row;
     end
     if (param_write_second) begin
-      queue_s_re[write_pointer]     <= param_s_re;
-      queue_s_im[write_pointer]     <= param_s_im;
-      queue_s_im_neg[write_pointer] <= param_s_im_neg;
-      queue_s_diff[write_pointer]   <= param_s_diff;
+      queue_s_re[write_pointer] <= param_s_re;
+      queue_s_im[write_pointer] <= param_s_im;
     end
   end
 
@@ -135,12 +125,14 @@ module stap_rotator
     cl       = queue_cl[read_pointer];
     sls_re   = queue_sls_re[read_pointer];
     sls_im   = queue_sls_im[read_pointer];
-    sls_sum  = queue_sls_sum[read_pointer];
     s_re     = queue_s_re[read_pointer];
     s_im     = queue_s_im[read_pointer];
-    s_im_neg = queue_s_im_neg[read_pointer];
-    s_diff   = queue_s_diff[read_pointer];
   end
+
+  // sums of the parameters formed after the queue, off the boundary processor's path
+  assign sls_sum  = 17'(sls_re) + 17'(sls_im);
+  assign s_im_neg = -17'(s_im);
+  assign s_diff   = 17'(s_re) - 17'(s_im);
 
   // input vectors of rows 1 to 6, entry (i, j) for j = i to 7
   logic [31:0] vector [ROWS][8];
@@ -189,11 +181,11 @@ module stap_rotator
       for (int j = 0; j < 8; j++)
         if (j > i)
           selected = selected | (vector[i][j] & {32{vector_select[i][j]}});
-    sample = train_current ? train_data[63:32] : train_data[31:0];
+    sample = train_current ? train_sample[63:32] : train_sample[31:0];
     if (valid[1]) begin
       if (from_train) begin
-        x_re <= round_sample(sample[31:16], scale);
-        x_im <= round_sample(sample[15:0], scale);
+        x_re <= sample[31:16];
+        x_im <= sample[15:0];
       end else begin
         x_re <= selected[31:16];
         x_im <= selected[15:0];
@@ -410,12 +402,28 @@ module stap_rotator
                        round_sat(38'(product[1]) + 38'(product[4]) - 38'(product[5]))};
   end
 
-  // write back into R and z
-  assign write_valid  = valid[M_STAGE];
-  assign write_row    = row[M_STAGE];
-  assign write_column = column[M_STAGE];
-  assign write_data   = m_result;
-  assign write_final  = valid[M_STAGE] && final_op[M_STAGE];
+  // write back into R and z, registered because the data fans out to every element
+  logic write_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else if (flush)
+      write_valid <= 1'b0;
+    else
+      write_valid <= valid[M_STAGE];
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid[M_STAGE]) begin
+      write_row    <= row[M_STAGE];
+      write_column <= column[M_STAGE];
+      write_data   <= m_result;
+      write_last   <= final_op[M_STAGE];
+    end
+  end
+
+  assign write_final = write_valid && write_last;
 
   // the row's parameters must be the ones the group reads
   always_ff @(posedge clk) begin

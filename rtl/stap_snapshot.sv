@@ -24,48 +24,63 @@ module stap_snapshot (
   output logic         active
 );
 
-  logic [1:0]  valid_delay;
-  logic [1:0]  first_delay;
-  logic [1:0]  train_delay;
+  logic [2:0]  valid_delay;
+  logic [2:0]  first_delay;
+  logic [2:0]  train_delay;
+  logic [2:0]  half_delay;
+  logic [31:0] data_delay [3];
+  logic [8:0]  bin_delay [3];
+  logic [1:0]  chan_delay [3];
+  logic [5:0]  index_delay [3];
   logic [1:0]  present_delay;
-  logic [1:0]  half_delay;
-  logic [31:0] data_delay [2];
-  logic [8:0]  bin_delay [2];
-  logic [1:0]  chan_delay [2];
-  logic [5:0]  index_delay [2];
+  logic [3:0]  row_select;
   logic [31:0] previous;
   logic        snapshot_train;
   logic        snapshot_half;
   logic [5:0]  snapshot_index;
 
-  // align with the chirp buffer read, two cycles behind the accept
+  // align with the registered chirp buffer rows, three cycles behind the accept
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
       first_delay <= '0;
       train_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[0], sample_valid};
-      first_delay <= {first_delay[0], sample_first};
-      train_delay <= {train_delay[0], sample_train};
+      valid_delay <= {valid_delay[1:0], sample_valid};
+      first_delay <= {first_delay[1:0], sample_first};
+      train_delay <= {train_delay[1:0], sample_train};
     end
   end
 
   always_ff @(posedge clk) begin
-    present_delay <= {present_delay[0], sample_present};
-    half_delay <= {half_delay[0], sample_half};
+    half_delay <= {half_delay[1:0], sample_half};
     data_delay[0] <= sample_data;
-    data_delay[1] <= data_delay[0];
     bin_delay[0] <= sample_bin;
-    bin_delay[1] <= bin_delay[0];
     chan_delay[0] <= sample_chan;
-    chan_delay[1] <= chan_delay[0];
     index_delay[0] <= sample_index;
-    index_delay[1] <= index_delay[0];
+    for (int k = 1; k < 3; k++) begin
+      data_delay[k] <= data_delay[k - 1];
+      bin_delay[k] <= bin_delay[k - 1];
+      chan_delay[k] <= chan_delay[k - 1];
+      index_delay[k] <= index_delay[k - 1];
+    end
+  end
+
+  // row select decoded a cycle ahead, none while the previous chirp is absent
+  always_ff @(posedge clk) begin
+    present_delay <= {present_delay[0], sample_present};
+    for (int row = 0; row < 4; row++) begin
+      row_select[row] <= present_delay[1] & (chan_delay[1] == 2'(row));
+    end
   end
 
   // previous chirp reads as zero while it is absent
-  assign previous = present_delay[1] ? previous_rows[32 * chan_delay[1] +: 32] : 32'd0;
+  always_comb begin
+    previous = '0;
+    for (int row = 0; row < 4; row++) begin
+      previous = previous | (previous_rows[32 * row +: 32] & {32{row_select[row]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,19 +88,19 @@ module stap_snapshot (
       snapshot_first <= 1'b0;
       snapshot_train <= 1'b0;
     end else begin
-      snapshot_valid <= valid_delay[1];
-      snapshot_first <= first_delay[1];
-      snapshot_train <= train_delay[1] & valid_delay[1];
+      snapshot_valid <= valid_delay[2];
+      snapshot_first <= first_delay[2];
+      snapshot_train <= train_delay[2] & valid_delay[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    snapshot_bin <= bin_delay[1];
-    snapshot_chan <= chan_delay[1];
-    snapshot_current <= data_delay[1];
+    snapshot_bin <= bin_delay[2];
+    snapshot_chan <= chan_delay[2];
+    snapshot_current <= data_delay[2];
     snapshot_previous <= previous;
-    snapshot_half <= half_delay[1];
-    snapshot_index <= index_delay[1];
+    snapshot_half <= half_delay[2];
+    snapshot_index <= index_delay[2];
   end
 
   // training word of one channel

@@ -16,7 +16,8 @@ module stap_train_buffer (
   logic        write_half_q;
   logic [7:0]  write_address_q;
   logic [63:0] write_data_q;
-  logic [1:0]  read_half_delay;
+  logic        read_half_delay;
+  logic [1:0]  half_select;
   logic [63:0] macro_data [2];
   logic [63:0] captured [2];
 
@@ -33,7 +34,7 @@ module stap_train_buffer (
     write_half_q <= write_half;
     write_address_q <= write_address;
     write_data_q <= write_data;
-    read_half_delay <= {read_half_delay[0], read_half};
+    read_half_delay <= read_half;
   end
 
   // one half is written by the chirp while the array reads the other
@@ -56,9 +57,18 @@ module stap_train_buffer (
     always_ff @(posedge clk) begin
       captured[half] <= macro_data[half];
     end
+
+    // a select of its own beside each half
+    always_ff @(posedge clk) begin
+      half_select[half] <= read_half_delay == 1'(half);
+    end
   end
 
-  assign read_data = read_half_delay[1] ? captured[1] : captured[0];
+  // read register between the halves, a cycle ahead of the array's rounding
+  always_ff @(posedge clk) begin
+    read_data <= (captured[0] & {64{half_select[0]}}) | (captured[1] & {64{half_select[1]}});
+  end
+
   assign active = write_valid;
 
 endmodule

@@ -153,6 +153,7 @@ module stap_weights
   logic signed [25:0] part_lo  [MULTS];
   logic signed [24:0] part_hi  [MULTS];
   logic signed [35:0] product  [MULTS];
+  logic signed [35:0] product_add [MULTS];
 
   // stage flags: 1 operands, 2 partial products, 3 products
   logic [3:1] multiply_valid;
@@ -175,8 +176,9 @@ module stap_weights
       return value[15:0];
   endfunction
 
-  assign t_re = sat16((accumulator_re + 38'sd2048) >>> 12);
-  assign t_im = sat16((accumulator_im + 38'sd2048) >>> 12);
+  // the accumulator starts 2048 high, so t needs no rounding add
+  assign t_re = sat16(accumulator_re >>> 12);
+  assign t_im = sat16(accumulator_im >>> 12);
 
   always_comb begin
     load_go    = data_valid || accumulate_last;
@@ -199,6 +201,19 @@ module stap_weights
       load_b[2] = 18'(w_im);
       load_a[3] = data_im;
       load_b[3] = 18'(w_re);
+    end
+  end
+
+  // rounding terms: the weight's at the scaling, and 2048 in the first term of each part of acc
+  always_comb begin
+    for (int m = 0; m < MULTS; m++)
+      product_add[m] = '0;
+    if (multiply_scale[2]) begin
+      product_add[0] = 36'sd1 <<< (19 - recip_exponent);
+      product_add[1] = 36'sd1 <<< (19 - recip_exponent);
+    end else if (multiply_first[2]) begin
+      product_add[0] = 36'sd2048;
+      product_add[2] = 36'sd2048;
     end
   end
 
@@ -233,7 +248,7 @@ module stap_weights
     end
     if (multiply_valid[2]) begin
       for (int m = 0; m < MULTS; m++)
-        product[m] <= (36'(part_hi[m]) <<< 9) + 36'(part_lo[m]) + ((m < 2 && multiply_scale[2]) ? 36'sd1 <<< (19 - recip_exponent) : 36'sd0);
+        product[m] <= (36'(part_hi[m]) <<< 9) + 36'(part_lo[m]) + product_add[m];
     end
   end
 
