@@ -1,4 +1,4 @@
-Flow notes, synthesis to detailed placement
+Run 01: first placement on the planned core
 ===========================================
 
 The flow is one Tcl script a stage (``flow/``), each reading the previous
