@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it,
-working concrete cases through it. A second reading of the plan and the
+The plan was reviewed before design work by working concrete cases through
+it. A second reading of the plan and the
 requirements added the cases S1 to S3. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in :doc:`verification`, model tests
