@@ -3,7 +3,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
-OUT := build/flow
+OUT ?= build/flow
+export FLOW_OUT := $(OUT)
 LOGS := $(OUT)/logs
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export DESIGN_FILES
@@ -120,3 +121,5 @@ ci:
 	wait $$signoff_job || status=1; \
 	cat build/ci-signoff.log; \
 	exit $$status
+
+-include checks.mk

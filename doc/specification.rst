@@ -582,7 +582,11 @@ at 3% of the base period in the revision.
 The RTL is pipelined for 142 MHz from the start, because the ECO may only
 resize, buffer and move cells. Every multiplier has two register stages with
 registered operands, and the R store's read select is decoded one cycle ahead
-into a registered output. The SRAMs give read data 5.2 to 5.5 ns after their
+into a registered output. Where one register would drive loads spread over
+the core, it is copied, one copy for each group of loads: the cancel unit's
+operand registers for each of its four multipliers, and the training buffer's
+half selects for each byte of the read register. Such copies are named
+``*_replica`` and synthesis keeps them apart. The SRAMs give read data 5.2 to 5.5 ns after their
 clock at the slow corner, and their inputs need 0.85 to 1.03 ns of hold there.
 Each macro's read data is therefore captured in flops placed in the channel
 directly below it, with nothing between pin and flop, and the macro clock pins

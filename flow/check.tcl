@@ -1,5 +1,5 @@
 source flow/config.tcl
-set out build/flow
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set odb $::env(ODB)
 set failures {}
 proc fail {message} {

@@ -1,5 +1,5 @@
 source flow/config.tcl
-set out build/flow
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 file mkdir $out/reports
 set_thread_count $threads
 

@@ -11,5 +11,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
 
+# setup repair on the placement's parasitics, which sizes and buffers the drivers of long nets
+repair_timing -setup -verbose
+
 save_stage 3_2_resize
 report_stage 3_2_resize

@@ -1,6 +1,6 @@
 yosys -import
 source flow/config.tcl
-set out build/flow
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 file mkdir $out/reports
 
 # kit views
@@ -15,6 +15,10 @@ read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions {*}$::en
 setattr -unset init
 hierarchy -check -top $top
 yosys proc
+
+# a register named *_replica is a placed copy of another of equal value, kept apart so that each
+# copy can sit beside its own loads
+setattr -set keep 1 w:*_replica* %ci1 t:\$*dff* %i
 opt_expr
 opt_clean
 opt -nodffe -nosdff

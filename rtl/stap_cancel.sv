@@ -26,10 +26,7 @@ module stap_cancel (
   logic               operand_first;
   logic               operand_last;
   logic [8:0]         operand_bin;
-  logic signed [15:0] operand_x [2];
-  logic signed [15:0] operand_w [2];
-  logic signed [15:0] factor_x [4];
-  logic signed [15:0] factor_w [4];
+  logic [31:0]        slot_sample;
   logic signed [24:0] low_product [4];
   logic signed [23:0] high_product [4];
   logic signed [31:0] low_wide [4];
@@ -88,20 +85,13 @@ module stap_cancel (
     end
   end
 
+  assign slot_sample = snapshot_valid ? snapshot_current : snapshot_previous;
+
   // operands
   always_ff @(posedge clk) begin
     operand_first <= snapshot_valid & (snapshot_chan == 2'd0);
     operand_last <= !snapshot_valid & (snapshot_chan == 2'd3);
     operand_bin <= snapshot_bin;
-    operand_w[0] <= slot_weight[31:16];
-    operand_w[1] <= slot_weight[15:0];
-    if (snapshot_valid) begin
-      operand_x[0] <= snapshot_current[31:16];
-      operand_x[1] <= snapshot_current[15:0];
-    end else begin
-      operand_x[0] <= snapshot_previous[31:16];
-      operand_x[1] <= snapshot_previous[15:0];
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,21 +102,23 @@ module stap_cancel (
     end
   end
 
-  // four real products: wr xr, wi xi, wr xi, wi xr
-  assign factor_w[0] = operand_w[0];
-  assign factor_x[0] = operand_x[0];
-  assign factor_w[1] = operand_w[1];
-  assign factor_x[1] = operand_x[1];
-  assign factor_w[2] = operand_w[0];
-  assign factor_x[2] = operand_x[1];
-  assign factor_w[3] = operand_w[1];
-  assign factor_x[3] = operand_x[0];
-
-  // each multiply split over two register stages on the bytes of the weight
+  // four real products wr xr, wi xi, wr xi and wi xr, each with its own copy of the operand
+  // registers beside it and split over two register stages on the bytes of the weight
   for (genvar i = 0; i < 4; i++) begin : g_multiply
+    localparam int W_PART = (i % 2 == 0) ? 16 : 0;
+    localparam int X_PART = (i == 0 || i == 3) ? 16 : 0;
+
+    logic signed [15:0] factor_w_replica;
+    logic signed [15:0] factor_x_replica;
+
     always_ff @(posedge clk) begin
-      low_product[i] <= factor_x[i] * $signed({1'b0, factor_w[i][7:0]});
-      high_product[i] <= factor_x[i] * $signed(factor_w[i][15:8]);
+      factor_w_replica <= slot_weight[W_PART +: 16];
+      factor_x_replica <= slot_sample[X_PART +: 16];
+    end
+
+    always_ff @(posedge clk) begin
+      low_product[i] <= factor_x_replica * $signed({1'b0, factor_w_replica[7:0]});
+      high_product[i] <= factor_x_replica * $signed(factor_w_replica[15:8]);
     end
 
     assign low_wide[i] = low_product[i];

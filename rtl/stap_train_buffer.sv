@@ -17,7 +17,6 @@ module stap_train_buffer (
   logic [7:0]  write_address_q;
   logic [63:0] write_data_q;
   logic        read_half_delay;
-  logic [1:0]  half_select;
   logic [63:0] macro_data [2];
   logic [63:0] captured [2];
 
@@ -57,16 +56,19 @@ module stap_train_buffer (
     always_ff @(posedge clk) begin
       captured[half] <= macro_data[half];
     end
-
-    // a select of its own beside each half
-    always_ff @(posedge clk) begin
-      half_select[half] <= read_half_delay == 1'(half);
-    end
   end
 
-  // read register between the halves, a cycle ahead of the array's rounding
-  always_ff @(posedge clk) begin
-    read_data <= (captured[0] & {64{half_select[0]}}) | (captured[1] & {64{half_select[1]}});
+  // read register between the halves, a cycle ahead of the array's rounding, with the half
+  // selects copied for each byte so that every copy sits beside its byte
+  for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_byte
+    logic [1:0] half_select_replica;
+
+    always_ff @(posedge clk) begin
+      half_select_replica <= {read_half_delay, !read_half_delay};
+      read_data[8 * byte_index +: 8] <=
+          (captured[0][8 * byte_index +: 8] & {8{half_select_replica[0]}})
+        | (captured[1][8 * byte_index +: 8] & {8{half_select_replica[1]}});
+    end
   end
 
   assign active = write_valid;

@@ -1,5 +1,5 @@
 source flow/config.tcl
-set odb build/flow/$::env(ODB)
+set odb [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]/$::env(ODB)
 set utilization_limit 53.0
 set signal_layer_range {Metal1 Metal2 Metal3 Metal4 Metal5}
 set failures {}
