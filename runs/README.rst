@@ -40,3 +40,13 @@ the macros.
      - not run
      - 1.16
      - 47.9%
+   * - :doc:`03-replicas-and-repair`
+     - e19e66f
+     - detailed placement
+     - +0.021 / 0.0
+     - -0.290 / -41.6
+     - not run
+     - not run
+     - not run
+     - 1.16
+     - 48.0%

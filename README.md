@@ -15,9 +15,9 @@ timing ECO rounds.
 ## Status
 
 The RTL is complete at full size and passes its testbench, and the flow
-places it on its floorplan. Nothing has been routed yet, and the block is
-not signed off. Figures below come from commit b575049 unless a row
-says otherwise.
+places it on its floorplan within the placed timing target. Nothing has been
+routed yet, and the block is not signed off. Figures below come from commit
+e19e66f unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,10 +26,10 @@ says otherwise.
 | bench on RTL | 12 runs pass | 12 of 12 | `signoff --only bench` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff --only coverage` |
-| placed cells | about 31,000 planned | 66,339 standard cells, 1.157 mm2 | runs/ run 02 |
-| utilization, cells and macros over the core | 53% | 47.9% on a 2,570 x 1,715 um core | run 02, `scripts/check_floorplan.tcl` |
-| setup at 136 MHz, slow corner, placed, ideal clocks | WNS >= -0.37 ns (5% of the period) | -0.650 ns (TNS -12.7 ns), not met | runs/ run 02 |
-| setup at 142 MHz, same conditions | reported | -0.961 ns (TNS -73.8 ns) | runs/ run 02 |
+| placed cells | about 31,000 planned | 66,214 standard cells, 1.160 mm2 | runs/ run 03 |
+| utilization, cells and macros over the core | 53% | 48.0% on a 2,570 x 1,715 um core | run 03, `scripts/check_floorplan.tcl` |
+| setup at 136 MHz, slow corner, placed, ideal clocks | WNS >= -0.37 ns (5% of the period) | +0.021 ns (TNS 0), met | runs/ run 03 |
+| setup at 142 MHz, same conditions | reported | -0.290 ns (TNS -41.6 ns) | runs/ run 03 |
 | clock insertion delay | at most 3.0 ns | not measured, no clock tree yet | |
 | idle power | at most 15% of full load | not measured | |
 | static IR drop | at most 3% per rail | not measured | |
@@ -41,7 +41,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its
 vectors (`model/`, `tests/cases/`), the full RTL (`rtl/`), the self-checking
 testbench (`tb/`), constraints for the func and shift modes (`constraints/`),
 and the flow from synthesis through detailed placement with scan replacement
-and stitching (`flow/`).
+and stitching (`flow/`), which meets the placed timing target at 136 MHz.
 
 Open:
 
@@ -49,9 +49,8 @@ Open:
   specification's Size section). ROT_MULTS is 4, the value nearest the
   estimate, and the planned size and outline are corrected to the measured
   figures.
-- Placed setup timing is not yet within 5% of the period (figures above),
-  and after detailed placement one interface flop lies outside its channel.
-  Both stand in `signoff/pending` with their figures.
+- After detailed placement three interface flops lie one to three rows
+  outside their channel (`signoff/pending`).
 - Clock tree, routing, GDS, the full `signoff run`, the scan shift
   simulation, the four-state simulation, the insertion-delay, idle-power,
   IR-drop and TopMetal2 scripts, RTL freeze and the 142 MHz ECO rounds are
