@@ -102,7 +102,6 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     foreach inst [$block getInsts] {
         if {[$inst getMaster] ne $master} continue
         set net [[$inst findITerm $port] getNet]
-        if {[llength [$net getBTerms]]} continue
         foreach load [$net getITerms] {
             set owner [$load getInst]
             if {$owner eq $inst} continue
@@ -113,8 +112,11 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
                 lappend other_loads [list [$owner getName] 0 $load]
             }
         }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+        # a tie that drives ports (the scan outputs before stitching) keeps them alone
+        if {![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
     }
     set macro_loads [lsort -index 0 [lsort -index 1 -integer $macro_loads]]
     set other_loads [lsort -index 0 -dictionary $other_loads]
