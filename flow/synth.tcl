@@ -10,8 +10,8 @@ foreach lib $libs { read_liberty -overwrite -setattr liberty_cell -lib $lib }
 set lib_args [concat {*}[lmap lib $libs { list -liberty $lib }]]
 set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
 
-# elaboration, with arrays of registers kept as registers so that their bits keep the RTL's names
-read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions --no-implicit-memories {*}$::env(DESIGN_FILES)
+# elaboration
+read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions {*}$::env(DESIGN_FILES)
 setattr -unset init
 hierarchy -check -top $top
 yosys proc

@@ -16,7 +16,6 @@ module stap_chirp_buffer (
   logic [31:0] write_data;
   logic [3:0]  odd_select;
   logic [31:0] read_data [8];
-  logic [31:0] captured [8];
 
   assign read_bank = {sample_chan, sample_bin[0]};
 
@@ -56,15 +55,17 @@ module stap_chirp_buffer (
     );
 
     // capture straight from the macro pins
+    logic [31:0] captured;
+
     always_ff @(posedge clk) begin
-      captured[bank] <= read_data[bank];
+      captured <= read_data[bank];
     end
   end
 
   // one registered 2:1 mux per macro row
   for (genvar row = 0; row < 4; row++) begin : g_row
     always_ff @(posedge clk) begin
-      previous_rows[32 * row +: 32] <= odd_select[row] ? captured[2 * row + 1] : captured[2 * row];
+      previous_rows[32 * row +: 32] <= odd_select[row] ? g_bank[2 * row + 1].captured : g_bank[2 * row].captured;
     end
   end
 

@@ -18,7 +18,6 @@ module stap_train_buffer (
   logic [63:0] write_data_q;
   logic        read_half_delay;
   logic [63:0] macro_data [2];
-  logic [63:0] captured [2];
 
   // write registers beside the macros
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,8 +52,10 @@ module stap_train_buffer (
       .read_data(macro_data[half])
     );
 
+    logic [63:0] captured;
+
     always_ff @(posedge clk) begin
-      captured[half] <= macro_data[half];
+      captured <= macro_data[half];
     end
   end
 
@@ -66,8 +67,8 @@ module stap_train_buffer (
     always_ff @(posedge clk) begin
       half_select_replica <= {read_half_delay, !read_half_delay};
       read_data[8 * byte_index +: 8] <=
-          (captured[0][8 * byte_index +: 8] & {8{half_select_replica[0]}})
-        | (captured[1][8 * byte_index +: 8] & {8{half_select_replica[1]}});
+          (g_half[0].captured[8 * byte_index +: 8] & {8{half_select_replica[0]}})
+        | (g_half[1].captured[8 * byte_index +: 8] & {8{half_select_replica[1]}});
     end
   end
 
