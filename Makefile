@@ -19,7 +19,7 @@ define stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
 endef
 
-.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place flow ci-flow check-flow check-floorplan early image clean-flow
+.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route final gds flow ci-flow check-flow check-floorplan early image clean-flow
 
 flow: detail_place
 
@@ -30,6 +30,11 @@ pdn: $(OUT)/2_3_pdn.odb
 place: $(OUT)/3_1_global_place.odb
 resize: $(OUT)/3_2_resize.odb
 detail_place: $(OUT)/3_3_detail_place.odb
+cts: $(OUT)/4_cts.odb
+global_route: $(OUT)/5_1_global_route.odb
+detail_route: $(OUT)/5_2_detail_route.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
 
 # A stage reruns when the content of its inputs changes, not their dates: a fresh checkout over a
 # kept build folder then reuses every checkpoint whose sources are the same.
@@ -80,6 +85,36 @@ $(OUT)/sums/3_3_detail_place.sum: FORCE
 
 $(OUT)/3_3_detail_place.odb: $(OUT)/sums/3_3_detail_place.sum $(OUT)/3_2_resize.odb
 	$(call stage,$(OPENROAD) flow/detail_place.tcl,3_3_detail_place)
+
+$(OUT)/sums/4_cts.sum: FORCE
+	$(call inputs_sum,flow/cts.tcl flow/clock_report.tcl)
+
+$(OUT)/4_cts.odb: $(OUT)/sums/4_cts.sum $(OUT)/3_3_detail_place.odb
+	$(call stage,$(OPENROAD) flow/cts.tcl,4_cts)
+
+$(OUT)/sums/5_1_global_route.sum: FORCE
+	$(call inputs_sum,flow/global_route.tcl)
+
+$(OUT)/5_1_global_route.odb: $(OUT)/sums/5_1_global_route.sum $(OUT)/4_cts.odb
+	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_global_route)
+
+$(OUT)/sums/5_2_detail_route.sum: FORCE
+	$(call inputs_sum,flow/detail_route.tcl)
+
+$(OUT)/5_2_detail_route.odb: $(OUT)/sums/5_2_detail_route.sum $(OUT)/5_1_global_route.odb
+	$(call stage,$(OPENROAD) flow/detail_route.tcl,5_2_detail_route)
+
+$(OUT)/sums/6_final.sum: FORCE
+	$(call inputs_sum,flow/final.tcl flow/clock_report.tcl)
+
+$(OUT)/6_final.odb: $(OUT)/sums/6_final.sum $(OUT)/5_2_detail_route.odb
+	$(call stage,$(OPENROAD) flow/final.tcl,6_final)
+
+$(OUT)/sums/6_final_gds.sum: FORCE
+	$(call inputs_sum,flow/gds.py)
+
+$(OUT)/6_final.gds: $(OUT)/sums/6_final_gds.sum $(OUT)/6_final.odb
+	$(call stage,klayout -zz -r flow/gds.py -rd out=$(OUT) -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2,6_final_gds)
 
 FORCE:
 

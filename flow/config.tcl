@@ -55,3 +55,24 @@ set ring {width 5.0 spacing 2.0 offset 2.0}
 set threads 8
 set place_density 0.60
 set timing_driven 1
+
+# clock tree
+set trunk_spacing 230.0
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_16
+set branch_buffer sg13g2_buf_16
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cluster_size 8
+set cluster_diameter 60
+set buffer_distance 250
+set macro_clock_lead 0.8
+set setup_margin 0.0
+set hold_margin 0.2
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,4 +1,4 @@
-include = "signoff/stap.limits.toml"
+include = ["signoff/stap.limits.toml", "signoff/stap.sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,94 @@
+CHECKS := build/checks
+OWN_CHECKS := check-scan check-insertion check-four-state check-utilization check-idle-power check-topmetal2
+.PHONY: checks ir-sources $(OWN_CHECKS)
+
+# make -k checks runs every one; they judge the final database unless ODB is given on the command line
+checks: $(OWN_CHECKS)
+$(OWN_CHECKS) ir-sources: ODB := 6_final.odb
+
+CHECK_THREADS := 3
+CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+VERILATE := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DFUNCTIONAL --cc --main --exe --build \
+	-j $(CHECK_THREADS)
+
+# the database's netlist with its scan chains, and cell models from the Liberty file
+define gate_netlist
+	@mkdir -p $(1)
+	@test -f $(OUT)/$(ODB) || { echo "$(OUT)/$(ODB) is missing"; exit 1; }
+	@CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(1) $(OPENROAD) scripts/netlist.tcl > $(1)/netlist.log 2>&1 || \
+		{ tail -5 $(1)/netlist.log; echo "no netlist from $(OUT)/$(ODB)"; exit 1; }
+	@test -s $(1)/cells.v || yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIB); write_verilog -noattr $(1)/cells.v"
+endef
+
+# scan shift through every chain
+check-scan: SCAN_DIR = $(CHECKS)/scan/$(basename $(notdir $(ODB)))
+check-scan:
+	$(call gate_netlist,$(SCAN_DIR))
+	@$(VERILATE) -MAKEFLAGS OPT_FAST=-O1 --Mdir $(SCAN_DIR)/obj --top-module scan_shift_tb -o scan_shift $(SCAN_DIR)/cells.v \
+		scripts/clock_gate.sv $(SRAM_MODELS) $(SCAN_DIR)/stap_top.v scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || \
+		{ grep -m 5 %Error $(SCAN_DIR)/build.log; echo "scan shift simulation does not build"; exit 1; }
+	@timeout 600 $(SCAN_DIR)/obj/scan_shift +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+		grep -v '^- ' $(SCAN_DIR)/shift.log; exit $$status
+
+# clock insertion delay, and clock slew where the constraints limit it, in every mode and corner
+check-insertion: INSERTION_DIR = $(CHECKS)/insertion
+check-insertion:
+	@mkdir -p $(INSERTION_DIR)
+	@test -f $(OUT)/$(ODB) || { echo "$(OUT)/$(ODB) is missing"; exit 1; }
+	@status=0; \
+	for mode in func shift; do for corner in slow typ fast; do \
+		log=$(INSERTION_DIR)/$${mode}_$$corner.log; \
+		CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(INSERTION_DIR) MODE=$$mode CORNER=$$corner \
+			$(OPENROAD) scripts/clock_insertion.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(clk insertion|FAIL|Error)' $$log || { tail -3 $$log; status=1; }; \
+	done; done; exit $$status
+
+# four-state simulation of the synthesized netlist, since Icarus does not elaborate the RTL's constant functions
+FOUR_STATE_NETLIST ?= 1_synth.v
+CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+check-four-state: FOUR_STATE_DIR = $(CHECKS)/four_state
+check-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@iverilog -g2012 -DFUNCTIONAL -o $(FOUR_STATE_DIR)/four_state.vvp -s four_state_tb scripts/four_state_tb.sv \
+		$(OUT)/$(FOUR_STATE_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) 2>&1 | grep -v 'sorry: ifnone' | head -5; \
+		test $${PIPESTATUS[0]} = 0 || { echo "four-state simulation does not build"; exit 1; }
+	@timeout 600 vvp -n $(FOUR_STATE_DIR)/four_state.vvp > $(FOUR_STATE_DIR)/run.log 2>&1; status=$$?; \
+		grep -v -e '^ *Time:' -e '\$$finish' $(FOUR_STATE_DIR)/run.log; exit $$status
+
+# cells and macros over the core
+check-utilization:
+	@test -f $(OUT)/$(ODB) || { echo "$(OUT)/$(ODB) is missing"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@CHECK_ODB=$(OUT)/$(ODB) $(OPENROAD) scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; status=$$?; \
+		grep -E '^(utilization|Error)' $(CHECKS)/utilization.log || tail -3 $(CHECKS)/utilization.log; exit $$status
+
+# no shape on TopMetal2, which belongs to the chip top
+PYTHON_EXE ?= python3
+GDS ?= $(basename $(ODB)).gds
+check-topmetal2:
+	@$(PYTHON_EXE) scripts/topmetal2.py $(OUT)/$(GDS)
+
+# idle against full-load standard-cell power, from traced windows of the workload on the netlist, compiled
+# without optimization because the traced model takes long to compile and runs for seconds
+check-idle-power: POWER_DIR = $(CHECKS)/power/$(basename $(notdir $(ODB)))
+check-idle-power:
+	$(call gate_netlist,$(POWER_DIR))
+	@$(VERILATE) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 --trace --trace-underscore --Mdir $(POWER_DIR)/obj \
+		--top-module power_window -o power_window $(POWER_DIR)/cells.v scripts/clock_gate.sv $(SRAM_MODELS) \
+		$(POWER_DIR)/stap_top.v scripts/power_window.sv > $(POWER_DIR)/build.log 2>&1 || \
+		{ grep -m 5 %Error $(POWER_DIR)/build.log; echo "power simulation does not build"; exit 1; }
+	@timeout 900 $(POWER_DIR)/obj/power_window +vcd=$(POWER_DIR)/busy.vcd > $(POWER_DIR)/busy.log 2>&1 || { tail -3 $(POWER_DIR)/busy.log; exit 1; }
+	@timeout 900 $(POWER_DIR)/obj/power_window +idle +vcd=$(POWER_DIR)/idle.vcd > $(POWER_DIR)/idle.log 2>&1 || { tail -3 $(POWER_DIR)/idle.log; exit 1; }
+	@CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(POWER_DIR) $(OPENROAD) scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
+		grep -E '^(busy|idle|Error)' $(POWER_DIR)/power.log || tail -3 $(POWER_DIR)/power.log; exit $$status
+
+# feed points for the sign-off drop analysis, where the chip top's TopMetal2 straps cross the TopMetal1 pins
+IR_SOURCES ?= signoff/stap.sources.toml
+ir-sources:
+	@test -f $(OUT)/$(ODB) || { echo "$(OUT)/$(ODB) is missing"; exit 1; }
+	@CHECK_ODB=$(OUT)/$(ODB) SOURCES=$(IR_SOURCES) $(OPENROAD) scripts/ir_sources.tcl > $(CHECKS)/ir_sources.log 2>&1 || \
+		{ tail -3 $(CHECKS)/ir_sources.log; exit 1; }
+	@grep 'feed points' $(CHECKS)/ir_sources.log
