@@ -45,13 +45,11 @@ set_input_delay {*}$cfg_outside -min 0.0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max $port_delay $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 
-# resets, asynchronous to both clocks
+# resets, held deasserted by the tester while the chains shift, because test mode takes them
+# straight from the pins to every flop's reset
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_input_delay {*}$cfg_outside 0.0 [get_ports cfg_rst_n]
-# test mode takes the resets straight from the pins, and they stay asynchronous to both clocks, so only their delay is bounded
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-# no hold relation exists for an asynchronous reset
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # the chains stay within one clock, but the functional crossings keep their bound from clk to cfg_clk
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]

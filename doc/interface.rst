@@ -140,7 +140,10 @@ Ports
      - chain outputs
 
 scan_en and test_mode are held at 0 in functional operation. Until the scan
-chains are stitched, scan_out is driven low.
+chains are stitched, scan_out is driven low. While the chains shift, scan_en
+and test_mode are held at 1 and rst_n and cfg_rst_n at 1, since test_mode
+takes the resets straight from the pins to every flop. Chains 0 to 6 shift on
+clk and chain 7 on cfg_clk, each at 20 ns.
 
 Sample input
 ------------
