@@ -53,9 +53,12 @@ set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # the chains stay within one clock, but the functional crossings keep their bound from clk to cfg_clk
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# the same bound from cfg_clk to clk
+
+# the same bound holds from cfg_clk to clk
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+
 # the shift clocks have no phase relation, so no hold check applies from clk to cfg_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-# nor from cfg_clk to clk
+
+# the shift clocks have no phase relation, so no hold check applies from cfg_clk to clk
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
