@@ -611,13 +611,25 @@ Floorplan
 ---------
 
 The ten macros cover 0.956 mm2. After detailed placement the standard cells,
-scan flops included, take 1.15 mm2. Clock tree and timing repair add 15 to
-20%, and the ECO may add 2% more, so the cells are budgeted at 1.37 mm2. At
-the specification's 53% utilization of cells and macros over the core, the
-core is (1.37 + 0.956) / 0.53 = 4.39 mm2, which at 3:2 with the long edge
-east-west gives 2,570 x 1,715 um (4.41 mm2). The die adds a 20 um margin on
-each side for the supply ring. These figures are from the placement runs
-recorded in ``runs/``, and the outline is fixed at RTL freeze.
+scan flops included, took 1.15 mm2, and the first plan budgeted 1.37 mm2 for
+them with the clock tree, timing repair and the ECO's 2%. At the
+specification's 53% utilization of cells and macros over the core that gave
+(1.37 + 0.956) / 0.53 = 4.39 mm2, or 2,570 x 1,715 um at 3:2 with the long
+edge east-west, which runs 01 to 05 used.
+
+The outline is fixed at RTL freeze from the routed database of run 05
+(``runs/``). There the standard cells, with the clock tree, repair buffers,
+antenna diodes and tie cells but without fill, take 1.407 mm2, which is
+53.6% of the old core. With room for the ECO's 2% the core must hold
+(1.407 x 1.02 + 0.956) / 0.53 = 4.51 mm2, which at 3:2 is 2,602 x 1,735 um
+(on the site and row grid 2,601.6 x 1,735.0 um, 4.51 mm2). The routed cells
+then read 52.4%, and 53.0% with the ECO's growth. The die adds a 20 um
+margin on each side for the supply ring, so it is 2,642 x 1,775 um
+(4.69 mm2).
+
+The RTL is frozen at commit 7809d0a, the RTL of run 05, together with this
+outline. A later RTL change needs a reason from a report, a review finding
+or a failing test, and names it.
 
 The macros stand in five rows along the north edge, all R0 so that their pins
 face south. From north to south the rows are the two training buffer halves,

@@ -34,8 +34,8 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_min_flops 4
 
 # floorplan
-set core_width 2570.0
-set core_height 1715.0
+set core_width 2602.0
+set core_height 1735.0
 set core_margin 20.0
 set macro_row_gap 80.0
 set macro_centre_gap 80.0
