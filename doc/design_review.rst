@@ -96,7 +96,8 @@ Findings
        RTL freeze for 53% with the ECO's 2%, correct the planned size if it
        stays off. Tap the macro clocks about 0.8 ns early.
      - first synthesis and placement counts in ``runs/``; hold slack on SRAM
-       inputs at both corners (clock tree stage, not yet run)
+       inputs at every corner in the sign-off of run 05 (met, with the macro
+       clock pins 0.75 to 1.10 ns ahead of their rows' flops)
    * - B2
      - cfg_ inputs with 10 ns of input delay sampled straight into clk flops
        under a 7.0 ns bound fail by about 3.6 ns on 42 paths, and cfg_rdata
@@ -113,8 +114,10 @@ Findings
      - Budget 0.36 ns root, at most 1.6 ns for a scripted trunk with buffers
        every 200 to 250 um, at most 0.55 ns local. No leaf gates on macro
        clocks or capture flops.
-     - insertion delay script at every corner after the first clock tree
-       (not yet run)
+     - insertion delay script at every corner and mode (``make
+       check-insertion``): 2.284 ns at most at the slow corner in run 05.
+       The local levels take up to 0.90 ns against their 0.55 ns budget,
+       and the trunk's 1.15 ns leaves room for it
    * - B4
      - a = lambda r^2 + abs(x)^2 puts a second multiply in series, and the
        interpolation add needs its own register, so the stage plan reads 15
@@ -132,7 +135,9 @@ Findings
      - moderate
      - Feed only at the chip top's TopMetal2 strap crossings at a stated
        pitch, and give the block's drop in the integration notes.
-     - sign-off ir with power.sources at those points (not yet run)
+     - sign-off ir with power.sources at those points
+       (``signoff/stap.sources.toml``, straps every 150 um for each net):
+       0.08% on VDD and 0.19% on VSS in run 05, against the 3% limit
    * - S1
      - FORGET goes from 0.90 to 0.99 between chirps. A row kept as
        lambda r^2 carries the old factor into the next update, so a zero

@@ -530,7 +530,11 @@ with the Doppler block. It is budgeted by level:
 
 The trunk spacing follows from the distance of about 2,250 um from the pin to
 the training row's capture flops. At a buffer every 100 um the insertion
-would reach 3.5 ns.
+would reach 3.5 ns. The built tree of run 05 has eight sg13g2_buf_16 trunk
+stages about 230 um apart and reaches 2.28 ns at the slow corner. Its trunk
+takes 1.15 ns, but its local levels take up to 0.90 ns, over their 0.55 ns
+budget, because the taps of a single centre trunk lie up to 1.3 mm from
+their flops.
 
 cfg_clk runs at 50 MHz, asynchronous to clk. Only the held request copy and
 the held read data cross, as qualified data behind two-flop synchronizers on

@@ -253,7 +253,10 @@ with the build.
        the write, kept from cycle 5, over cycles 0 to 25
 
 Seeds 2 to 5 gave the same results in every run, and every run also passes at
-7.042 ns. Gate-level runs and coverage were not run yet.
+7.042 ns. In the sign-off of run 05 every run also passed on the synthesized
+netlist and on the final netlist written from the routed database, from
+three random start states and from all ones (gatesim, 24 of 24), and
+coverage on RTL reached 99.9% of lines and 99.5% of branches.
 
 The mutants check caught 28 of the 30 mutants drawn over all modules and 20
 of the 20 drawn in control logic. Both survivors change nothing at the ports.
@@ -279,10 +282,65 @@ out the write again shortly before cfg_ack rises.
 Known weaknesses
 ----------------
 
+The sign-off's rtl check does not prove the final netlist equal to the RTL
+in run 05: 34 registers differ, 781 have no partner and 634 stay undecided,
+while the final netlist is proved equal to the synthesized one and every
+bench run passes on both netlists. The cause is not diagnosed yet.
+
 A weight unit whose accumulator starts at 2047 instead of 2048 (rounding
 half down in back-substitution) passes every run: the vectors meet an exact
 tie in back-substitution too seldom to show it. That change was checked
 instead by comparing the weight unit before and after its last timing
 change over 150,000 random solves weighted towards ties, which is a check of
 the RTL against its earlier self and not a bench run. Coverage and mutants
-are measured on RTL only; gate-level runs are not made yet.
+are measured on RTL only.
+
+Checks on the layout
+--------------------
+
+Short scripts of the project cover what the sign-off command does not
+measure. ``make -k checks`` runs them on ``build/flow/6_final.odb`` and the
+GDS beside it, and each was seen to fail on a bad input made for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad input that made it fail
+   * - check-scan
+     - a netlist written from the database, simulated in Verilator with
+       cells from the Liberty, shifts a random pattern through every chain
+       (length traced back from scan_out) and compares it at scan_out
+     - one flop's scan input cut: 429 of 942 bits of chain 3 wrong
+   * - check-insertion
+     - clock arrival at every register and SRAM clock pin, modes func and
+       shift, slow, typical and fast corners, by level (root, trunk,
+       local); fails over 3.0 ns or where no tree is built
+     - the placed database (ideal clocks): no clock tree is built
+   * - check-four-state
+     - Icarus on the synthesized netlist with the kit's cell models, both
+       resets at their minimum length, a register write and read and 16
+       samples; no X or Z on in_ready, out_valid, out_last, cfg_ack, nor on
+       data while valid
+     - the output FIFO count's resets removed: 6,718 unknowns
+   * - check-utilization
+     - cells without fill and macros over the core, against 53%
+     - buffers and inverters swapped to their _16 versions: 56.6%
+   * - check-idle-power
+     - standard-cell power at the typical corner of a 1,000-cycle idle and a
+       1,000-cycle busy window of the workload stimulus, replayed into the
+       netlist; idle at most 15% of busy
+     - all 166 clock gates forced open: 98.7%
+   * - check-topmetal2
+     - no shape on TopMetal2 in the GDS, the layer number read from the
+       kit's layer file
+     - a GDS with one TopMetal2 box, and a missing file
+
+The four-state run uses the synthesized netlist because Icarus does not
+elaborate the RTL's constant functions and assignment patterns. The power
+windows replay the workload stimulus into the netlist rather than the
+testbench itself, because Verilator 5.046 stops with an internal error when
+the testbench is traced; register reads are left out of them. On a routed database the power check
+extracts parasitics itself (the flow platform's rules, nominal corner), and
+before routing it uses placement estimates.

@@ -2,10 +2,13 @@ Runs
 ====
 
 One row per run that decided something. Timing is setup at the slow corner
-in the func mode with ideal clocks (no clock tree yet), from the flow's own
-report after the stage named. Hold, overflow and DRC stay empty until the
-clock tree and routing exist. Area is the placed standard-cell area without
-the macros.
+in the func mode. For placed runs it is the flow's own report after the stage
+named, with ideal clocks. For routed runs it is the sign-off's, with
+extracted parasitics, and hold is the worst over all corners and modes. Area
+is the standard-cell area without the macros and without fill, and
+utilization counts cells and macros over the core. ``signoff.csv`` holds the
+figures that the sign-off's record check compares, written by
+``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +53,23 @@ the macros.
      - not run
      - 1.16
      - 48.0%
+   * - :doc:`04-first-route`
+     - b575049 placement, route scripts before 8796f8c
+     - GDS, trial sign-off
+     - -1.209 / -3.2
+     - -1.003 / -2.0 (flow)
+     - -0.127
+     - 0
+     - 769 (misoriented clock cells)
+     - 1.30
+     - 51%
+   * - :doc:`05-first-signoff`
+     - fb3ee62 (RTL 7809d0a)
+     - GDS, full sign-off
+     - -0.340 / -1.4
+     - -0.189 / -0.8 (flow)
+     - met
+     - 0
+     - not finished
+     - 1.41
+     - 53.6%
