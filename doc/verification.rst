@@ -285,7 +285,11 @@ Known weaknesses
 The sign-off's rtl check does not prove the final netlist equal to the RTL
 in run 05: 34 registers differ, 781 have no partner and 634 stay undecided,
 while the final netlist is proved equal to the synthesized one and every
-bench run passes on both netlists. The cause is not diagnosed yet.
+bench run passes on both netlists. Among the unmatched registers is the
+rotator's two-dimensional vector array, which synthesis names by one flat
+index (``qrd.u_rotator.vector[1040]``), and the registers that differ (the
+rotator's x_re and x_im) are loaded from it. The other unmatched groups (the
+multipliers' partial products among them) are not diagnosed yet.
 
 A weight unit whose accumulator starts at 2047 instead of 2048 (rounding
 half down in back-substitution) passes every run: the vectors meet an exact

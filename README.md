@@ -29,7 +29,7 @@ commit fb3ee62 (RTL of 7809d0a) unless a row says otherwise.
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, synthesized and final netlists | `signoff` bench, gatesim |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
-| equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL 815 of 9,597 registers not shown equal (34 differ, the rest unmatched or undecided), not diagnosed yet | run 05, `signoff` equiv, rtl |
+| equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL 815 of 9,597 registers not shown equal (34 differ, the rest unmatched or undecided), partly traced to register-array naming | run 05, `signoff` equiv, rtl |
 | cells | about 31,000 planned (62,000 ceiling for the synthesized logic) | size check passes; 1.407 mm2 of standard cells after routing | run 05, `signoff` size |
 | utilization, cells and macros over the core | 53% | 53.6% after routing on the 2,570 x 1,715 um core, over; 52.4% of the frozen core | run 05, `make check-utilization` |
 | setup at 136 MHz, slow corner, routed | WNS >= 0 | -0.340 ns on 11 endpoints (func), -0.191 ns on 1 (shift) | run 05, `signoff` slack |
