@@ -73,3 +73,13 @@ figures that the sign-off's record check compares, written by
      - not finished
      - 1.41
      - 53.6%
+   * - :doc:`06-frozen-outline`
+     - 715a798 (RTL 7809d0a)
+     - detailed placement
+     - 0.000 / 0.0
+     - -0.275 / -2.1
+     - not run
+     - not run
+     - not run
+     - 1.16
+     - 46.9%
