@@ -71,7 +71,7 @@ Sign-off, every check, both modes, every corner::
 
     PASS  lock, design, bench, size, structure, coverage, placement, antenna, grid, crossings,
           equiv, macros, parasitics, corners, constrained, exceptions, sdc, gatesim (24 of 24),
-          power, mutants, routing, ir, lvs (11 of 11)
+          power, mutants, routing, ir, lvs (11 of 11), drc (3 of 3), goals
     N/A   frozen (the configuration freezes nothing), rebuilt (no [[rebuilt]] view is listed)
     FAIL  electrical   slew/func/slow_1p08V_125C: 80 pins over; worst chirp_buffer.g_bank[1].memory.memory/A_DIN[18] 0.9961 ns (at most 0.5952)
                        capacitance/func/slow_1p08V_125C: 25 pins over; worst train_buffer.g_half[1].captured[27]_reg/Q 367.7 fF (at most 300)
@@ -86,9 +86,16 @@ Sign-off, every check, both modes, every corner::
 The static drop with the supply fed at the 432 VDD and 396 VSS strap
 crossings was 0.08% on VDD (1.02 mV) and 0.19% on VSS (2.34 mV).
 
-The drc check (the kit's decks, with its extra rules run one core each) had
-not finished when this record was written, so this run has no DRC figure
-yet. In run 04 every drc marker lay at a misoriented clock cell.
+The drc check passed (3 of 3 items) after 94 minutes, most of it in the
+kit's first extra rule deck on one core; it notes that density was not
+checked and that the SRAMs are black boxes. The run ended::
+
+    SIGNOFF FAIL stap (not signed off): 25 passed; failed: rtl, slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its 14 recorded figures (setup_slack_ns -0.340,
+hold_slack_ns +0.087, cell_area_um2 1.407e6, die_area_um2 4.598e6,
+power_mw 58.4 at the typical corner).
 
 The project's own checks (``make -k checks``) on the same database::
 

@@ -70,7 +70,7 @@ figures that the sign-off's record check compares, written by
      - -0.189 / -0.8 (flow)
      - met
      - 0
-     - not finished
+     - 0
      - 1.41
      - 53.6%
    * - :doc:`06-frozen-outline`

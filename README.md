@@ -18,7 +18,8 @@ The RTL is complete at full size and frozen at commit 7809d0a, with the
 outline fixed at RTL freeze (core 2,602 x 1,735 um, specification, Floorplan).
 The flow takes it from synthesis to GDS, and the first full `signoff run`
 on the routed database (run 05, on the 2,570 x 1,715 um core used before the
-freeze) fails on setup, electrical limits, clock skew and the RTL comparison. Every miss stands in `signoff/pending` with
+freeze) ends in SIGNOFF FAIL on setup, electrical limits, clock skew and the
+RTL comparison. DRC and LVS are clean. Every miss stands in `signoff/pending` with
 its figure. The block is not signed off. Figures below come from run 05 on
 commit fb3ee62 (RTL of 7809d0a) unless a row says otherwise.
 
@@ -30,7 +31,7 @@ commit fb3ee62 (RTL of 7809d0a) unless a row says otherwise.
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
 | equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL 815 of 9,597 registers not shown equal (34 differ, the rest unmatched or undecided), partly traced to register-array naming | run 05, `signoff` equiv, rtl |
-| cells | about 31,000 planned (62,000 ceiling for the synthesized logic) | size check passes; 1.407 mm2 of standard cells after routing | run 05, `signoff` size |
+| cells | about 31,000 planned; the specification's size limit of 62,000 | 57,599 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.407 mm2 of standard cells after routing | run 05, `signoff` size |
 | utilization, cells and macros over the core | 53% | 53.6% after routing on the 2,570 x 1,715 um core, over; 52.4% of the frozen core | run 05, `make check-utilization` |
 | setup at 136 MHz, slow corner, routed | WNS >= 0 | -0.340 ns on 11 endpoints (func), -0.191 ns on 1 (shift) | run 05, `signoff` slack |
 | hold, every corner and mode | WNS >= 0 | met | run 05, `signoff` slack |
@@ -41,7 +42,7 @@ commit fb3ee62 (RTL of 7809d0a) unless a row says otherwise.
 | scan shift through every chain | 8 chains pass | 8 of 8 (9,587 flops, longest 1,353) | run 05, `make check-scan` |
 | no unknown control output after reset | none | 0 unknowns | `make check-four-state` |
 | TopMetal2 shapes | none | 0 shapes | run 05, `make check-topmetal2` |
-| DRC, LVS | clean | LVS clean (11 of 11); DRC not finished when these figures were written | run 05, `signoff` drc, lvs |
+| DRC, LVS | clean | DRC clean with the kit's decks and extra rules (density not checked), LVS clean (11 of 11) | run 05, `signoff` drc, lvs |
 | full sign-off | SIGNOFF PASS | SIGNOFF FAIL | run 05 |
 
 This block has one level, so flat timing across a hierarchy does not apply.
@@ -76,6 +77,7 @@ Open, each with its figure in `signoff/pending`:
 - The local clock levels take up to 0.90 ns against their 0.55 ns budget,
   though the total of 2.28 ns is within 3.0 ns, and the chirp group's root
   gate enable still crosses the core (worst path of run 04).
+- The drc check does not check density.
 - The 142 MHz ECO rounds and the timing views for chip integration are not
   done.
 - Two mutants survive (a read-select qualifier in the R store and the weight
