@@ -193,11 +193,12 @@ Every cfg_ input is registered on cfg_clk at the port, and cfg_rdata and
 cfg_ack come from cfg_clk registers. When the request is first seen,
 cfg_we, cfg_addr and cfg_wdata are captured into held registers that
 cfg_rst_n does not clear and that do not change until the acknowledge
-returns. The clk domain takes the access only from that held copy, after a
-two-flop synchronizer on the request, and carries it out in one clk cycle.
-Its acknowledge returns through a two-flop synchronizer into cfg_clk, so a
-write takes effect at least two cfg_clk periods before cfg_ack rises, and an
-event that sets a W1C bit after that point is kept.
+returns. The clk domain takes the access only from that held copy. After a
+two-flop synchronizer on the request, it loads the copy into clk registers
+and carries the access out from them in the next clk cycle. Its
+acknowledge returns through a two-flop synchronizer into cfg_clk, so a write
+takes effect at least two cfg_clk periods before cfg_ack rises, and an event
+that sets a W1C bit after that point is kept.
 
 An access takes at most 8 cfg_clk cycles plus 6 clk cycles from cfg_req
 rising to cfg_ack rising.

@@ -132,9 +132,9 @@ Working copies
 
 FORGET, SCALE, DIAG_LOAD and the sixteen TRAIN_MASK words are copied into
 working registers at each chirp start, in the cycle after the accept of
-bin 0 channel 0. A register access that reaches the clk domain in that
-cycle is held for one cycle, so the copies always take the value from before
-the write, and the write applies from the next chirp. The chirp's mask copy decides the training bins,
+bin 0 channel 0. A register access that the clk domain would carry out in
+the cycle of that accept waits one cycle, so the copies always take the value
+from before the write, and the write applies from the next chirp. The chirp's mask copy decides the training bins,
 its FORGET and SCALE copies apply to the set that starts with it, and its
 DIAG_LOAD copy applies when it starts a frame.
 
@@ -236,9 +236,11 @@ per-row terms. Counted from the issue register:
 
 lambda a is formed 9 cycles after the issue and sqrt(lambda) rm and
 lambda rm after 17, off the recursion, since the row's next update is a whole
-schedule period later. The first free slots of a set form the same three
-terms for every row with the set's FORGET, and sqrt(lambda) is found bit by
-bit in 16 cycles after the set starts.
+schedule period later. The processor reads lr1, lr2 and er from the row state
+at cycle 6, one cycle before they enter the multipliers, so that the row
+select of the state store ends at registers. The first free slots of a set
+form the same three terms for every row with the set's FORGET, and
+sqrt(lambda) is found bit by bit in 16 cycles after the set starts.
 
 Schedule
 ~~~~~~~~
@@ -508,6 +510,43 @@ gates and that small controller toggle, which is how standard-cell idle power
 stays within 15% of full load. Enables inside a unit are mapped to leaf clock
 gates at synthesis, except on the macros' clock pins and their capture flops.
 
+A root gate is open in the cycles that the table gives and closed in all
+others. Every root gate is also open while the clk domain is in reset and
+while test_mode is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - group
+     - units
+     - gate open
+   * - chirp
+     - chirp buffer, snapshot, training buffer, cancel unit and output FIFO
+     - from the accept of a sample until the output of its bin has left the
+       output FIFO, and while STATUS.ARRAY_BUSY is 1, because the array
+       reads the training buffer
+   * - array
+     - QRD-RLS array and R store
+     - at a frame start and a set start, while STATUS.ARRAY_BUSY or
+       STATUS.WEIGHT_BUSY is 1, because the weight unit reads R and z, and
+       in the cycle in which the array finishes a set
+   * - weight
+     - weight unit with the pending and active weights
+     - at a frame start, at a chirp start that follows a complete chirp
+       (the weight swap), while STATUS.ARRAY_BUSY or STATUS.WEIGHT_BUSY
+       is 1, and in the cycle in which the array finishes a set
+   * - register
+     - register file and the working copies
+     - while a register access is pending in the clk domain, at each chirp
+       start, and in a cycle in which TAG_ERR, TRAIN_OVF or LATE is set
+
+No port shows the state of a gate. A group must give the same outputs with its
+gate held open as with the gate closed in the cycles outside the table, so a
+gate that opens too often raises only the idle power. The top level therefore
+asserts, in every cycle out of reset, that each gate's enable is high only in
+the cycles of the table, and the testbench fails on such an assertion.
+
 The insertion delay from the clk pin to any register or macro clock pin is at
 most 3.0 ns at the slow corner, so that the chip top can balance the block
 with the Doppler block. It is budgeted by level:
@@ -538,7 +577,13 @@ their flops.
 
 cfg_clk runs at 50 MHz, asynchronous to clk. Only the held request copy and
 the held read data cross, as qualified data behind two-flop synchronizers on
-the request and the acknowledge. Both resets assert asynchronously and are
+the request and the acknowledge. In the cycle in which the synchronized
+request is first seen, the clk side loads the held copy (``held_we``,
+``held_address``, ``held_wdata``) into its own access registers, and it
+carries the access out from those one cycle later. The register decode and
+the read multiplexer therefore start from clk registers, and every path from
+a cfg_clk register into the clk domain ends on a register without logic
+between. Both resets assert asynchronously and are
 released through two-flop synchronizers, which test_mode bypasses.
 
 Scan is full, with muxed-D scan flops in eight chains: chains 0 to 6 on clk,
@@ -588,8 +633,9 @@ resize, buffer and move cells. Every multiplier has two register stages with
 registered operands, and the R store's read select is decoded one cycle ahead
 into a registered output. Where one register would drive loads spread over
 the core, it is copied, one copy for each group of loads: the cancel unit's
-operand registers for each of its four multipliers, and the training buffer's
-half selects for each byte of the read register. Such copies are named
+operand registers for each of its four multipliers, the training buffer's
+half selects for each byte of the read register, and the chirp buffer's write
+address, write data and read address for each macro row. Such copies are named
 ``*_replica`` and synthesis keeps them apart. The SRAMs give read data 5.2 to 5.5 ns after their
 clock at the slow corner, and their inputs need 0.85 to 1.03 ns of hold there.
 Each macro's read data is therefore captured in flops placed in the channel
@@ -626,21 +672,104 @@ The outline is fixed at RTL freeze from the routed database of run 05
 antenna diodes and tie cells but without fill, take 1.407 mm2, which is
 53.6% of the old core. With room for the ECO's 2% the core must hold
 (1.407 x 1.02 + 0.956) / 0.53 = 4.51 mm2, which at 3:2 is 2,602 x 1,735 um
-(on the site and row grid 2,601.6 x 1,735.0 um, 4.51 mm2). The routed cells
-then read 52.4%, and 53.0% with the ECO's growth. The die adds a 20 um
-margin on each side for the supply ring, so it is 2,642 x 1,775 um
-(4.69 mm2).
+(on the site and row grid 2,602.08 x 1,735.02 um, 4.51 mm2). The routed cells
+then read 52.4%, and 53.0% with the ECO's growth. The die adds a margin of
+at least 20 um on each side for the supply ring. The floorplan script rounds
+the margins up to whole sites east and west (20.16 um) and to whole rows
+north and south (22.68 um), so the die is 2,642.40 x 1,780.38 um
+(4.704 mm2), within the specification's die area goal of 4.705 mm2.
 
 The RTL is frozen at commit 7809d0a, the RTL of run 05, together with this
 outline. A later RTL change needs a reason from a report, a review finding
-or a failing test, and names it.
+or a failing test, and names it. The changes since the freeze are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - ``stap_cfg_port``
+     - The held access copy, renamed ``held_we``, ``held_address`` and
+       ``held_wdata``, is loaded into clk registers (``access_we``,
+       ``access_address``, ``access_wdata``) when the synchronized request
+       is first seen, and the access is carried out from them one clk cycle
+       later. The handshake gains one clk cycle and is otherwise unchanged.
+     - The sign-off of run 05, shift mode: ``setup/shift/slow_1p08V_125C:
+       -0.19071 ns, cfg_port.access_address[0]_reg/Q to
+       cfg_port.read_hold[19]_reg/D; 1 of 19901 endpoints miss``. The held
+       cfg_clk address reached ``read_hold`` through the whole register read
+       multiplexer under the 7.0 ns crossing bound.
+   * - ``stap_chirp_buffer``
+     - Each macro row (banks 2 x row and 2 x row + 1) has its own write
+       address and write data registers (``g_row[row].write_address_replica``,
+       ``g_row[row].write_data_replica``) and its own two decoded write
+       enable registers (``g_row[row].write_enable``), which drive the
+       macros' A_MEN and A_WEN directly. The function is the same.
+     - The sign-off of run 05: ``slew/func/slow_1p08V_125C: 80 pins over;
+       worst chirp_buffer.g_bank[1].memory.memory/A_DIN[18] 0.9961 ns (at
+       most 0.5952)``. One write register per bit drove all eight macros
+       in four rows, so the floorplan could place it in no row's channel.
+   * - ``stap_input``, ``stap_chirp_buffer``
+     - The read address of the chirp buffer has one copy for each macro row
+       (``input_front.g_row[row].address_replica``), loaded with
+       ``sample_bin`` and driving only that row's two B_ADDR buses. The
+       function is the same.
+     - The same sign-off run: 13 of the 80 slew misses are B_ADDR pins,
+       which one ``sample_bin`` register drove on all eight macros.
+   * - ``stap_rotator``
+     - Each entry of the input vectors
+       (``g_vector_row[i].g_vector_column[j].g_entry.entry``) and each of
+       their operand select bits
+       (``g_select_row[i].g_select_column[j].g_entry.select``) is a register
+       of its own generate block. The function is the same.
+     - The sign-off of run 05: ``rtl registers: 815 of 9597 registers' next
+       states differ from the RTL: qrd.u_rotator.x_im[0], ...``. Synthesis
+       took the two-dimensional select array for a memory and regrouped its
+       bits under other indices (``qrd.u_rotator.vector_select[0][10]``), so
+       the selects were paired with the wrong RTL registers and ``x_re`` and
+       ``x_im``, loaded through them, differed.
+   * - ``stap_qrd_sched``
+     - ``rotation_snapshot_d`` is a packed array. The function is the same.
+     - The same report line. Synthesis took the two words for a memory and
+       named the second word's bits as bits 6 to 11 of the first.
+   * - ``stap_boundary``
+     - The row state's lr1, lr2 and er are taken into registers
+       (``lr1_state``, ``lr2_state``, ``exponent_state``) at cycle 6, one
+       cycle before they become multiplier operands and enter the shift
+       terms. No stage is added, and the results keep the cycles of the
+       14-cycle bound.
+     - The sign-off of run 05: ``setup/func/slow_1p08V_125C: -0.34031 ns,
+       qrd.u_boundary.state_row[1]_reg/Q to qrd.u_boundary.op_a[0][7]_reg/D;
+       11 of 19903 endpoints miss``. The row select fans out through the
+       state store's multiplexer to about 700 inputs, and its buffer tree
+       took 4.5 ns before the operand multiplexer.
+   * - ``stap_qrd``
+     - The row 0 input reads bits 2 to 15 of each 16-bit part of the
+       training word, and takes the rounding bit from bits 2 to 9. The two
+       low bits, which the shift by 3 + SCALE always drops, are left
+       unread. The function is the same.
+     - The same report line. The rounding bit's variable select read every
+       bit of the word, so the RTL kept capture registers that synthesis
+       removes (``train_buffer.g_half[0].captured[0]``), and they had no
+       partner.
+   * - synthesis
+     - Flip-flops are kept out of word-size reduction and, as single bits,
+       out of merging, and state machines keep their RTL encoding. The RTL
+       is unchanged.
+     - The same report line, with 43 RTL registers without a partner
+       (``weight_unit.op_b[3][16]`` and others). Each was a copy of a sign
+       bit or equal to another bit, which synthesis had folded into its
+       twin, and most of the registers that could not be matched were fed
+       from one.
 
 The macros stand in five rows along the north edge, all R0 so that their pins
 face south. From north to south the rows are the two training buffer halves,
 then chirp buffer channels 3, 2, 1 and 0, with even-bin banks on the west and
 odd-bin banks on the east and an 80 um gap between them. Rows are 80 um apart.
-Each channel below a row holds that row's address, write data and read
-capture flops and the 2:1 read mux of its two banks, kept there by a soft
+Each channel below a row holds that row's own write address, write data and
+write enable registers, its read capture flops and the 2:1 read mux of its
+two banks, kept there by a soft
 placement blockage and a region that records those flops. Below the stack the
 logic runs west to east from the input front end to the cancel unit, with the
 array in the middle next to the clock pin.

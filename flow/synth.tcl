@@ -19,10 +19,16 @@ yosys proc
 # a register named *_replica is a placed copy of another of equal value, kept apart so that each
 # copy can sit beside its own loads
 setattr -set keep 1 w:*_replica* %ci1 t:\$*dff* %i
+
+# Flip-flops are left out of word-size reduction and, once split into bits, out of merging.
+# Either would fold a bit that copies a sign bit, or equals another bit, into its twin, and the
+# flops it feeds would then have no partner in the comparison with the RTL. opt_merge -keepdc
+# leaves apart flip-flops without an initial value, which after setattr -unset init is all of them.
+set logic [list t:*dff* t:*DFF* %u %n]
 opt_expr
 opt_clean
 opt -nodffe -nosdff
-wreduce
+wreduce {*}$logic
 
 # multipliers by module, counted before booth recoding hides them
 set multipliers [dict create]
@@ -32,8 +38,35 @@ foreach entry [tee -q -s result.string select -list t:\$mul] {
         "[rtlil::get_param -uint $module $cell A_WIDTH]x[rtlil::get_param -uint $module $cell B_WIDTH]"
 }
 
-# generic synthesis with the hierarchy kept
-synth -top $top -booth -noabc -run coarse:check
+# generic synthesis with the hierarchy kept, the steps of synth -booth -noabc but for the above
+# and without fsm, so that state machines keep their RTL encoding and names
+hierarchy -check -top $top
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce {*}$logic
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap
+opt_clean
+opt -fast -full
+memory_map
+opt -full
+techmap
+foreach pass {1 2} {
+    opt_expr
+    opt_merge -keepdc
+    opt_dff
+    opt_clean
+}
+hierarchy -check
+check
 opt_clean -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*

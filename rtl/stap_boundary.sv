@@ -111,6 +111,9 @@ module stap_boundary
   logic signed [15:0] xl_im;
   logic [16:0]       y_q;
   logic [16:0]       r_new;
+  logic [16:0]       lr1_state;
+  logic [16:0]       lr2_state;
+  logic [3:0]        exponent_state;
 
   // parameter shifts, formed as soon as their exponents are known
   logic [4:0]        round_params;
@@ -275,8 +278,8 @@ module stap_boundary
         load_go[m] = 1'b1;
         load_b[m]  = unsigned18(product[0][33] ? 17'h1FFFF : product[0][32:16]);
       end
-      load_a[0] = unsigned18(state_lr1);
-      load_a[1] = unsigned18(state_lr2);
+      load_a[0] = unsigned18(lr1_state);
+      load_a[1] = unsigned18(lr2_state);
       load_a[2] = 18'(xl_re);
       load_a[3] = 18'(xl_im);
     end
@@ -404,10 +407,16 @@ module stap_boundary
       xl_re <= product[0][31:16];
       xl_im <= product[1][31:16];
     end
+    // read a cycle early, so that the state store's row select ends here and not at the operands
+    if (valid[6]) begin
+      lr1_state      <= state_lr1;
+      lr2_state      <= state_lr2;
+      exponent_state <= state_exponent;
+    end
     if (valid[7]) begin
       y_q            <= product[0][33] ? 17'h1FFFF : product[0][32:16];
-      round_diagonal <= 5'(6'd16 + 6'(state_exponent) - 6'(exponent_norm));
-      shift_diagonal <= 6'd17 + 6'(state_exponent) - 6'(exponent_norm);
+      round_diagonal <= 5'(6'd16 + 6'(exponent_state) - 6'(exponent_norm));
+      shift_diagonal <= 6'd17 + 6'(exponent_state) - 6'(exponent_norm);
     end
     if (valid[11]) begin
       a_late        <= a_norm;

@@ -29,6 +29,8 @@ module stap_cfg_port (
   logic        request_start;
   logic        acknowledge_seen;
   logic        request_seen;
+  logic        take;
+  logic        loaded;
   logic        acknowledge;
   logic [31:0] read_hold;
 
@@ -100,12 +102,32 @@ module stap_cfg_port (
     .data_out(request_seen)
   );
 
+  // the held copy is taken into clk registers first, so that the decode and the read
+  // multiplexer start from clk registers and only register-to-register paths cross
+  assign take = request_seen & !loaded & !acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      access_we <= held_we;
+      access_address <= held_address;
+      access_wdata <= held_wdata;
+    end
+  end
+
+  // a loaded access is carried out even if the request falls meanwhile, as after cfg_rst_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else if (take) begin
+      loaded <= 1'b1;
+    end else if (execute) begin
+      loaded <= 1'b0;
+    end
+  end
+
   // an access that meets a chirp start waits one cycle, so the chirp copies the registers from before it
-  assign pending = request_seen & !acknowledge;
-  assign execute = pending & !hold;
-  assign access_we = held_we;
-  assign access_address = held_address;
-  assign access_wdata = held_wdata;
+  assign pending = loaded;
+  assign execute = loaded & !hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,7 +16,8 @@ module stap_input (
   output logic        sample_valid,
   output logic [31:0] sample_data,
   output logic [8:0]  sample_bin,
-  output logic [1:0]  sample_chan
+  output logic [1:0]  sample_chan,
+  output logic [31:0] sample_address_rows
 );
 
   logic        transfer;
@@ -131,6 +132,19 @@ module stap_input (
       sample_bin <= port_bin;
       sample_chan <= port_chan;
     end
+  end
+
+  // one copy of the read address for each chirp buffer macro row, so that no one flop drives all eight banks
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    logic [7:0] address_replica;
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        address_replica <= port_bin[8:1];
+      end
+    end
+
+    assign sample_address_rows[8 * row +: 8] = address_replica;
   end
 
 endmodule

@@ -123,6 +123,7 @@ module stap_qrd
 
   for (genvar part = 0; part < 4; part++) begin : g_train_part
     logic [2:0] part_scale;
+    logic [7:0] round_bits;
 
     // Each part keeps its own copy of the set's SCALE, which is kept from merging, so that no one
     // flop drives all four shifters. The copy trails scale_q by a cycle, long before the first read.
@@ -131,9 +132,12 @@ module stap_qrd
       part_scale <= scale_q;
     end
 
+    // the two low bits of every part are always shifted out, so they are left unread
+    assign round_bits = train_data[16 * part + 2 +: 8];
+
     always_ff @(posedge clk) begin
-      train_shifted[part] <= $signed(train_data[16 * part +: 16]) >>> (3 + part_scale);
-      train_round[part]   <= train_data[16 * part + 2 + part_scale];
+      train_shifted[part] <= $signed(train_data[16 * part + 2 +: 14]) >>> (1 + part_scale);
+      train_round[part]   <= round_bits[part_scale];
       train_sample[16 * part +: 16] <= train_shifted[part] + 16'(train_round[part]);
     end
   end

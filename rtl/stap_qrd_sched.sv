@@ -163,7 +163,7 @@ module stap_qrd_sched
   logic [2:0] rotation_row_d     [ROTATION_DELAY];
   logic [2:0] rotation_column_d  [ROTATION_DELAY];
   logic       rotation_final_d   [ROTATION_DELAY];
-  logic [5:0] rotation_snapshot_d[2];
+  logic [1:0][5:0] rotation_snapshot_d;
   logic       boundary_valid_d   [BOUNDARY_DELAY];
   op_kind_t   boundary_kind_d    [BOUNDARY_DELAY];
   logic [2:0] boundary_row_d     [BOUNDARY_DELAY];

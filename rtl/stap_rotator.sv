@@ -135,35 +135,58 @@ module stap_rotator
   assign s_diff   = 17'(s_re) - 17'(s_im);
 
   // input vectors of rows 1 to 6, entry (i, j) for j = i to 7
-  logic [31:0] vector [ROWS][8];
-  logic [7:0]  vector_select [ROWS];
+  logic [31:0] vector        [ROWS][8];
+  logic        vector_select [ROWS][8];
+  logic [31:0] selected;
   logic        from_train;
   logic        train_current;
 
-  for (genvar i = 1; i < ROWS; i++) begin : g_vector_row
+  // Entries and selects are registers of their own generate blocks. As one array, synthesis took
+  // them for a memory and renumbered their bits.
+  for (genvar i = 0; i < ROWS; i++) begin : g_vector_row
     for (genvar j = 0; j < 8; j++) begin : g_vector_column
-      if (j >= i) begin : g_entry
+      if (i > 0 && j >= i) begin : g_entry
+        logic [31:0] entry;
+
         always_ff @(posedge clk) begin
           if (valid[X_STAGE] && row[X_STAGE] == 3'(i - 1) && column[X_STAGE] == 3'(j))
-            vector[i][j] <= x_result;
+            entry <= x_result;
         end
+
+        assign vector[i][j] = entry;
       end else begin : g_unused
         assign vector[i][j] = '0;
       end
     end
   end
 
-  for (genvar j = 0; j < 8; j++) begin : g_vector_row0
-    assign vector[0][j] = '0;
-  end
-
   assign operand_data = vector[operand_row][operand_row];
 
   // operand fetch, select decoded a cycle ahead
+  for (genvar i = 0; i < ROWS; i++) begin : g_select_row
+    for (genvar j = 0; j < 8; j++) begin : g_select_column
+      if (i > 0 && j > i) begin : g_entry
+        logic select;
+
+        always_ff @(posedge clk) begin
+          select <= issue_valid && issue_row == 3'(i) && issue_column == 3'(j);
+        end
+
+        assign vector_select[i][j] = select;
+      end else begin : g_unused
+        assign vector_select[i][j] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int i = 1; i < ROWS; i++)
+      for (int j = i + 1; j < 8; j++)
+        selected = selected | (vector[i][j] & {32{vector_select[i][j]}});
+  end
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < ROWS; i++)
-      for (int j = 0; j < 8; j++)
-        vector_select[i][j] <= issue_valid && i > 0 && j > i && issue_row == 3'(i) && issue_column == 3'(j);
     from_train    <= issue_row == 3'd0;
     train_current <= issue_column <= 3'd2 || issue_column == 3'd7;
   end
@@ -174,13 +197,7 @@ module stap_rotator
   logic signed [15:0] x_im;
 
   always_ff @(posedge clk) begin
-    logic [31:0] selected;
     logic [31:0] sample;
-    selected = '0;
-    for (int i = 1; i < ROWS; i++)
-      for (int j = 0; j < 8; j++)
-        if (j > i)
-          selected = selected | (vector[i][j] & {32{vector_select[i][j]}});
     sample = train_current ? train_sample[63:32] : train_sample[31:0];
     if (valid[1]) begin
       if (from_train) begin

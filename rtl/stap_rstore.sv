@@ -95,6 +95,14 @@ module stap_rstore
     end
   end
 
+  // a read select is set only in the cycle after a read, so the read multiplexer stays still while idle
+  always_ff @(posedge clk) begin
+    if (rst_n && !$past(read_valid)) begin
+      for (int i = 0; i < ROWS; i++)
+        assert (read_select[i] == '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [31:0] selected;
     selected = '0;

@@ -60,6 +60,7 @@ module stap_top (
   logic [31:0]  sample_data;
   logic [8:0]   sample_bin;
   logic [1:0]   sample_chan;
+  logic [31:0]  sample_address_rows;
   logic         sample_first;
   logic         sample_present;
   logic         sample_train;
@@ -138,6 +139,16 @@ module stap_top (
   assign array_enable = !clk_rst_n | frame_start | set_start | array_busy | set_done | weight_busy;
   assign weight_enable = !clk_rst_n | frame_start | swap | array_busy | set_done | weight_busy;
   assign register_enable = !clk_rst_n | access_pending | sample_first | tag_error_event | train_overflow_event | late_event;
+
+  // each root gate opens only in the cycles that the specification's gate table gives
+  always_ff @(posedge clk) begin
+    if (clk_rst_n) begin
+      assert (!chirp_enable || sample_valid || chirp_buffer_active || snapshot_active || train_buffer_active || cancel_active || array_busy || train_read);
+      assert (!array_enable || frame_start || set_start || array_busy || set_done || weight_busy);
+      assert (!weight_enable || frame_start || swap || array_busy || set_done || weight_busy);
+      assert (!register_enable || access_pending || sample_first || tag_error_event || train_overflow_event || late_event);
+    end
+  end
 
   // root clock gates
   stap_clock_gate chirp_gate (
@@ -236,7 +247,8 @@ module stap_top (
     .sample_valid(sample_valid),
     .sample_data(sample_data),
     .sample_bin(sample_bin),
-    .sample_chan(sample_chan)
+    .sample_chan(sample_chan),
+    .sample_address_rows(sample_address_rows)
   );
 
   stap_chirp_control chirp_control (
@@ -283,6 +295,7 @@ module stap_top (
     .sample_data(sample_data),
     .sample_bin(sample_bin),
     .sample_chan(sample_chan),
+    .sample_address_rows(sample_address_rows),
     .previous_rows(previous_rows),
     .active(chirp_buffer_active)
   );

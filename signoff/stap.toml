@@ -32,12 +32,14 @@ reason = "the four-phase request and acknowledge of the register port, each into
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_port.access_we_reg", "cfg_port.access_address[*]_reg", "cfg_port.access_wdata[*]_reg"]
-reason = "the access is held in cfg_clk registers from the request until the acknowledge is seen, and the clk side reads it only after the synchronized request"
+from = ["cfg_port.held_we_reg", "cfg_port.held_address[*]_reg", "cfg_port.held_wdata[*]_reg"]
+to = ["cfg_port.access_we_reg", "cfg_port.access_address[*]_reg", "cfg_port.access_wdata[*]_reg"]
+reason = "the access is held in cfg_clk registers from the request until the acknowledge is seen, and the clk side loads it into its own access registers only after the synchronized request, so the decode and the read multiplexer start from clk registers"
 
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_port.read_hold[*]_reg"]
+to = ["cfg_port.cfg_rdata[*]_reg"]
 reason = "read data is held in clk registers from the access until the request falls, and cfg_clk takes it only after the synchronized acknowledge"
 
 # resets, asserted asynchronously and released through their own synchronizers
