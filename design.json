@@ -66,7 +66,7 @@
       "+test=frame",
       "+test=depth",
       "+test=o1",
-      "+test=deadchan",
+      "+test=deadchan +then=ties",
       "+test=reset_clk",
       "+test=reset_cfg",
       "+test=reset_min",

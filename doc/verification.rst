@@ -19,7 +19,10 @@ the 136 MHz base and the 142 MHz revision. cfg_clk has a period of 20 ns and
 starts after a phase of 1.7183 ns plus 0.2071 ns for each step of the seed
 modulo 97, so the two clocks drift through every relative phase during a run.
 The seed is ``+seed=N``, or a hash of the run name when it is not given, and
-``+cases=FOLDER`` reads the vectors from another folder than ``tests/cases``. Both
+``+cases=FOLDER`` reads the vectors from another folder than ``tests/cases``.
+``+then=NAME`` plays a second case in the same run once the first one and its
+own checks are done. That case must start with RESET, which puts the block and
+the testbench back in their state after reset. Both
 resets are asserted from time zero, held for 12 clk and 6 cfg_clk cycles and
 released. Nothing is judged before that release.
 
@@ -146,8 +149,12 @@ Runs
      - sustained source; x = 0.5 + j0.5 on every channel and R parts
        saturated at both ends
    * - deadchan
-     - E4
-     - sustained source; channel 3 zero with DIAG_LOAD 0
+     - E4, rounding ties
+     - sustained source; channel 3 zero with DIAG_LOAD 0, then the ties case
+       (``+then=ties``), whose four training sets each meet an exact tie in
+       back-substitution that changes the weights when the half is rounded
+       down. The WEIGHT reads of chirps 3 to 6 and every output of those
+       chirps are compared bit for bit with the model.
    * - reset_clk
      - rst_n alone
      - sustained source; rst_n for 10 cycles at bin 200 of chirp 3, then the
@@ -259,14 +266,22 @@ three random start states and from all ones (gatesim, 24 of 24), and
 coverage on RTL reached 99.9% of lines and 99.5% of branches.
 
 The mutants check caught 28 of the 30 mutants drawn over all modules and 20
-of the 20 drawn in control logic. Both survivors change nothing at the ports.
-One holds the read-valid qualifier of one element's registered read select in
-the R store at 1. The rotator uses the R store's read data only in the
-pipeline stage of a valid issue, so a select that is also decoded for an
-invalid issue is never used. The other holds the weight group's clock gate
-open. Every register in the weight unit has its own enable, or is read only
-under a valid bit that stays clear while the unit is idle, so only the idle
-power changes, and the bench does not measure power.
+of the 20 drawn in control logic. Both survivors change nothing at the ports,
+so no test of the testbench can catch them. One holds the read-valid
+qualifier of one element's registered read select in the R store at 1. The
+rotator takes the R store's read data only in the pipeline stage of a valid
+issue, and the select for that stage is always decoded with the qualifier
+high, so the selects that the survivor adds for invalid issues are never
+used. The other holds the weight group's clock gate open. In the cycles in
+which the clock gating table of :doc:`specification` (Clocks, gating and
+reset) closes that gate, the weight unit is idle. Its state machine is back
+in its idle state before STATUS.WEIGHT_BUSY falls, and its other registers
+have an enable that is then low or are read only under a valid bit that is
+then clear. Only the idle power changes, and no port shows it. With each
+survivor built into a second copy of the design beside the original, all
+twelve runs at seeds 1 to 3 gave the same value on every output in every
+clk and cfg_clk cycle. The check's proof that a mutant changes no output does
+not finish on this design within its time limit, so both stay survivors.
 
 Each kind of check was seen to fail on a deliberately broken stand-in for
 ``stap_top``: in_ready high after a transfer, one output bit flipped, output
@@ -278,6 +293,14 @@ regs fails when one bit of TRAIN_MASK7 inverts on writes to the other words.
 The W1C race fails when the register port drops its internal request without
 waiting for the synchronized acknowledge, since the clk domain then carries
 out the write again shortly before cfg_ack rises.
+
+The ties case fails on four copies of the RTL whose weight unit rounds one
+kind of half down: the real part of acc (a rounding term of 2047 in place of
+2048), its imaginary part, and the real or the imaginary part of the
+weight's own rounding. The WEIGHT reads and the outputs catch the two acc
+copies in chirps 3 and 4, where the sets with their ties are applied, and
+both copies of the weight's rounding in chirp 5, whose set meets a tie in
+each part.
 
 Known weaknesses
 ----------------
@@ -291,13 +314,9 @@ index (``qrd.u_rotator.vector[1040]``), and the registers that differ (the
 rotator's x_re and x_im) are loaded from it. The other unmatched groups (the
 multipliers' partial products among them) are not diagnosed yet.
 
-A weight unit whose accumulator starts at 2047 instead of 2048 (rounding
-half down in back-substitution) passes every run: the vectors meet an exact
-tie in back-substitution too seldom to show it. That change was checked
-instead by comparing the weight unit before and after its last timing
-change over 150,000 random solves weighted towards ties, which is a check of
-the RTL against its earlier self and not a bench run. Coverage and mutants
-are measured on RTL only.
+The other cases meet an exact tie in back-substitution only by chance, about
+once in 4,000 row parts, so the roundings there are guarded by the ties case
+alone. Coverage and mutants are measured on RTL only.
 
 Checks on the layout
 --------------------

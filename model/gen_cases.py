@@ -492,6 +492,79 @@ def case_regs():
     return case
 
 
+def half_down(v, k):
+    return (v + (1 << (k - 1)) - 1) >> k
+
+
+def solve_half_down(state, rounding):
+    # back-substitution with one of its roundings taking halves down, to find inputs that meet an exact tie
+    w = [model.ZERO] * model.ROWS
+    for i in range(model.ROWS - 1, -1, -1):
+        acc = (state.z[i][0] << 12, state.z[i][1] << 12)
+        for j in range(i + 1, model.ROWS):
+            acc = model.csub(acc, model.cmul(state.R[i][j], w[j]))
+        t = model.crnd(acc, 12)
+        if rounding == "acc_re":
+            t = (half_down(acc[0], 12), t[1])
+        elif rounding == "acc_im":
+            t = (t[0], half_down(acc[1], 12))
+        t = model.csat16(t)
+        if state.g[i] is not None:
+            y, e = state.g[i]
+            scaled = model.cscale(y, t)
+            w[i] = model.crnd(scaled, 20 - e)
+            if rounding == "weight_re":
+                w[i] = (half_down(scaled[0], 20 - e), w[i][1])
+            elif rounding == "weight_im":
+                w[i] = (w[i][0], half_down(scaled[1], 20 - e))
+            w[i] = model.csat16(w[i])
+    return w
+
+
+TIE_BIN = 100
+TIE_ROUNDINGS = ("acc_re", "acc_im", "weight_re", "weight_im")
+
+
+def case_ties():
+    case = Case("ties", 23)
+    scene = Scene(case.rng)
+
+    def random_samples():
+        return [tuple(int(v) for v in case.rng.integers(-16384, 16384, 2)) for _ in range(model.CHANNELS)]
+
+    # one training bin, so that each set is one snapshot chosen to meet a tie
+    state = model.frame_reload(model.DIAG_LOAD_RESET)
+    previous = random_samples()
+    tie_bin = [previous]
+    case.ties = []
+    for rounding in TIE_ROUNDINGS:
+        while True:
+            current = random_samples()
+            trial = model.process_set(state, [current + previous], model.FORGET_RESET, model.SCALE_RESET)
+            weights = model.back_substitute(trial)
+            if solve_half_down(trial, rounding) != weights:
+                break
+        case.ties.append((rounding, weights))
+        state = trial
+        previous = current
+        tie_bin.append(current)
+
+    case.reset(10)
+    case.setup(bins=[TIE_BIN])
+    chirps = len(tie_bin) + 2
+    case.applied = []
+    for n in range(chirps):
+        samples = scene.chirp()
+        if n < len(tie_bin):
+            samples[TIE_BIN] = list(tie_bin[n])
+        hooks = None
+        if n >= 3:
+            hooks = {AFTER_BIN0: [case.read_weights, lambda: case.applied.append(list(case.model.active))]}
+        case.chirp(samples, hooks=hooks)
+    case.finish()
+    return case
+
+
 CASES = [
     case_workload,
     case_backpressure,
@@ -505,6 +578,7 @@ CASES = [
     case_reset_cfg,
     case_reset_min,
     case_regs,
+    case_ties,
 ]
 
 
@@ -523,6 +597,8 @@ def sanity(case):
     if case.name == "late":
         assert any(word >> 92 == OP_READ and (word >> 80) & 0xFF == STATUS and (word >> 34) & 1 and word & 4
                    for word in case.stim), "late case never reads STATUS.LATE as a certain 1"
+    if case.name == "ties":
+        assert [weights for _, weights in case.ties] == case.applied, "ties case applies other weights than searched"
 
 
 def render(case):

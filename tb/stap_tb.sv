@@ -83,6 +83,7 @@ module stap_tb;
 
   // run settings
   string test_name = "workload";
+  string then_name = "";
   string case_folder = "tests/cases";
   real clk_period = 7.353;
   real cfg_phase = 0.0;
@@ -214,6 +215,7 @@ module stap_tb;
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("cases=%s", text)) case_folder = text;
+    if ($value$plusargs("then=%s", text)) then_name = text;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 7.353;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -991,14 +993,47 @@ module stap_tb;
     end
   endtask
 
-  // main sequence
-  initial begin : main
+  task automatic load_case(input string name);
     int file;
     string stim_path;
     string exp_path;
-
     for (int i = 0; i < STIM_DEPTH; i++) stim_mem[i] = '0;
     for (int i = 0; i < EXP_DEPTH; i++) exp_mem[i] = '0;
+    exp_index = 0;
+    stim_path = {case_folder, "/", name, ".stim"};
+    exp_path = {case_folder, "/", name, ".exp"};
+    file = $fopen(stim_path, "r");
+    if (file == 0) begin
+      $display("BENCH FAIL cannot open %s", stim_path);
+      $finish;
+    end
+    $fclose(file);
+    file = $fopen(exp_path, "r");
+    if (file == 0) begin
+      $display("BENCH FAIL cannot open %s", exp_path);
+      $finish;
+    end
+    $fclose(file);
+    $readmemh(stim_path, stim_mem);
+    $readmemh(exp_path, exp_mem);
+  endtask
+
+  // a second case in the same run, which starts with its own RESET
+  task automatic second_case();
+    player_state = $sformatf("starting case %s", then_name);
+    own_mode = 1'b0;
+    own_running = 1'b0;
+    player_done = 1'b0;
+    load_case(then_name);
+    if (stim_mem[0][95:92] != OP_RESET) fail($sformatf("case %s does not start with RESET", then_name));
+    $display("case %s", then_name);
+    play_stimulus();
+    check_drained();
+    check_status();
+  endtask
+
+  // main sequence
+  initial begin : main
     for (int i = 0; i < CHIRPS_MAX; i++) begin
       reference_power[i] = 0.0;
       output_power[i] = 0.0;
@@ -1041,22 +1076,7 @@ module stap_tb;
     $display("test %s, seed %0d, clk period %0.3f ns, cfg_clk phase %0.4f ns", test_name, seed, clk_period,
              cfg_phase);
 
-    stim_path = {case_folder, "/", test_name, ".stim"};
-    exp_path = {case_folder, "/", test_name, ".exp"};
-    file = $fopen(stim_path, "r");
-    if (file == 0) begin
-      $display("BENCH FAIL cannot open %s", stim_path);
-      $finish;
-    end
-    $fclose(file);
-    file = $fopen(exp_path, "r");
-    if (file == 0) begin
-      $display("BENCH FAIL cannot open %s", exp_path);
-      $finish;
-    end
-    $fclose(file);
-    $readmemh(stim_path, stim_mem);
-    $readmemh(exp_path, exp_mem);
+    load_case(test_name);
 
     // both resets from the first edge, longer than their minimum
     rst_n = 1'b0;
@@ -1106,6 +1126,7 @@ module stap_tb;
       check_drained();
       check_status();
     end
+    if (then_name != "") second_case();
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
