@@ -62,6 +62,13 @@ proc report_clock_tree {name} {
         puts $file [format "  %s from %s, output at %.3f ns" [$inst getName] [$driver getName] [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
     }
 
+    # port branches on the delay chain
+    foreach inst [$block getInsts] {
+        if {![string match port_clock_* [$inst getName]]} continue
+        set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        puts $file [format "port branch %s from %s, output at %.3f ns" [$inst getName] [$driver getName] [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+    }
+
     close $file
     report_worst_slack -max -digits 3 >> $path
     report_worst_slack -min -digits 3 >> $path

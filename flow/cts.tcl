@@ -14,6 +14,7 @@ proc loads {net} {
 
 # every clock net from the ports down through clock gates and buffers
 proc clock_nets {net} {
+    if {$net eq "NULL"} { return {} }
     set nets [list $net]
     foreach iterm [loads $net] {
         set inst [$iterm getInst]
@@ -63,6 +64,57 @@ proc add_buffer {name master x y input} {
     return $output
 }
 
+# registers on port paths: D from a clk input or Q towards a clk output, through logic only
+proc port_registers {} {
+    set inputs {}
+    set outputs {}
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^(in_.*|out_ready|scan_in\[[0-6]\])$} $name]} { lappend inputs [$bterm getNet] }
+        if {[regexp {^(out_.*|in_ready|scan_out\[[0-6]\])$} $name] && $name ne "out_ready"} { lappend outputs [$bterm getNet] }
+    }
+    set found [dict create]
+
+    set seen [dict create]
+    set queue $inputs
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [is_clock_gate $inst]} continue
+            if {[$master isSequential]} {
+                if {[[$iterm getMTerm] getName] in {D SCD}} { dict set found $inst 1 }
+                continue
+            }
+            foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend queue [$output getNet] } }
+        }
+    }
+
+    set seen [dict create]
+    set queue $outputs
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+            dict set found $inst 1
+            continue
+        }
+        foreach input [$inst getITerms] { if {[$input isInputSignal]} { lappend queue [$input getNet] } }
+    }
+    return [dict keys $found]
+}
+set port_insts [port_registers]
+puts "port registers: [llength $port_insts]"
+
 # input buffer and root gates next to the clk pin, with the ungated registers on a branch of their own
 # a root gate is one on the ungated clock whose output feeds more gates or a macro
 set root_gates {}
@@ -79,7 +131,40 @@ foreach iterm [loads $clock_net] {
 foreach iterm [loads $clock_net] { $iterm disconnect }
 set root_net [add_buffer clock_input $clock_root_buffer $pin_x [$core yMin] $clock_net]
 set ungated_net [add_buffer clock_ungated $clock_root_buffer [expr {$pin_x - [um 20.0]}] [$core yMin] $root_net]
-foreach iterm $ungated_loads { $iterm connect $ungated_net }
+
+# ungated port registers, and leaf gates that clock any, go on two branches behind a delay chain,
+# because the gated port registers sit a root gate and a trunk further down, and the specification
+# holds every port register to 0.5 ns of their mean arrival
+set port_register_loads {}
+set port_gate_loads {}
+foreach iterm $ungated_loads {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $port_insts $inst] >= 0} {
+        lappend port_register_loads $iterm
+    } elseif {[is_clock_gate $inst] && [llength [lmap load [loads [[$inst findITerm GCLK] getNet]] { expr {[lsearch -exact $port_insts [$load getInst]] >= 0 ? $load : [continue]} }]]} {
+        lappend port_gate_loads $iterm
+    } else {
+        $iterm connect $ungated_net
+    }
+}
+# the chain is longer than any branch needs and is cut after the deepest tap once the tree is built
+set port_delay_buffer [lindex $clock_buffers 0]
+set port_delay_levels 28
+set port_delays {}
+set input $root_net
+for {set level 0} {$level < $port_delay_levels} {incr level} {
+    set input [add_buffer port_delay_$level $port_delay_buffer [expr {$pin_x + [um [expr {24.0 + 6.0 * $level}]]}] [$core yMin] $input]
+    lappend port_delays $input
+}
+set port_branches {}
+foreach {name iterms} [list port_clock_registers $port_register_loads port_clock_gates $port_gate_loads] {
+    if {![llength $iterms]} continue
+    set x [expr {$pin_x - [um [expr {$name eq "port_clock_registers" ? 40.0 : 60.0}]]}]
+    set branch [add_buffer $name $clock_root_buffer $x [$core yMin] $input]
+    foreach iterm $iterms { $iterm connect $branch }
+    lappend port_branches $name
+}
+puts "port branches: [llength $port_register_loads] registers, [llength $port_gate_loads] leaf gates"
 set gate_pitch [um 12.0]
 set x [expr {$pin_x - ([llength $root_gates] - 1) * $gate_pitch / 2}]
 foreach gate $root_gates {
@@ -91,7 +176,7 @@ puts "root gates: [lmap gate $root_gates { $gate getName }]"
 
 # a strong buffer right after each root gate that clocks no macro, because the gate alone cannot
 # drive the wire to the root of its tree
-set scripted_nets [list $clock_net $root_net]
+set scripted_nets [list $clock_net $root_net {*}$port_delays]
 foreach gate $root_gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     if {[llength [macro_clock_pins $gated_net]]} continue
@@ -197,6 +282,49 @@ clock_tree_synthesis -clk_nets [lmap net $cts_nets { $net getName }] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -distance_between_buffers $buffer_distance -apply_ndr none -repair_clock_nets
+
+# a tree net with more loads than the fanout limit gets one more level, at most 8 loads a buffer,
+# because the tree builder places no buffer on levels shorter than buffer_distance and then
+# drives every leaf from its root
+set split 0
+foreach net [clock_nets $clock_net] {
+    set sinks [loads $net]
+    if {[llength $sinks] <= 8} continue
+    set sinks [lsort -command {apply {{a b} { expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]} }}} $sinks]
+    set groups [expr {([llength $sinks] + 7) / 8}]
+    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x [expr {round([tcl::mathop::+ {*}[lmap iterm $members { lindex [$iterm getAvgXY] 1 }]] / double([llength $members]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap iterm $members { lindex [$iterm getAvgXY] 2 }]] / double([llength $members]))}]
+        foreach iterm $members { $iterm disconnect }
+        set output [add_buffer [$net getName]_split_$group $clock_root_buffer $x $y $net]
+        [$block findInst [$net getName]_split_$group] setPlacementStatus PLACED
+        foreach iterm $members { $iterm connect $output }
+    }
+    incr split
+}
+puts "tree nets split to the fanout limit: $split"
+
+# a register or clock gate left far from its tree buffer gets a buffer half way, to keep its clock slew down
+set relayed 0
+foreach net [clock_nets $clock_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    foreach iterm [loads $net] {
+        if {![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < [um 600.0]} continue
+        $iterm disconnect
+        set name [[$iterm getInst] getName]_relay
+        set output [add_buffer $name [lindex $clock_buffers 1] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $net]
+        [$block findInst $name] setPlacementStatus PLACED
+        $iterm connect $output
+        incr relayed
+    }
+}
+puts "far clock sinks relayed: $relayed"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -249,6 +377,71 @@ foreach line $lead_lines {
     set latest [tcl::mathfunc::max {*}[lmap pin $pins { arrival $pin }]]
     puts [format "macro row at %.0f um: trunk level %d, macro clock %.3f ns, %d flops at %.3f ns mean, lead %.3f ns" \
         [expr {$bottom / double($dbu)}] $level $latest [llength $flops] $flop_mean [expr {$flop_mean - $latest}]]
+}
+
+# each port branch tapped on the delay chain where its port registers best meet the mean of the
+# gated ones at the slow corner, and the chain cut after the deepest tap
+proc behind {net} {
+    set pins {}
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $::port_insts $inst] >= 0} {
+            lappend pins [pin_name $iterm]
+            continue
+        }
+        if {[is_clock_gate $inst]} {
+            set next [$inst findITerm GCLK]
+        } elseif {![[$inst getMaster] isSequential] && [$inst findITerm X] ne "NULL"} {
+            set next [$inst findITerm X]
+        } else {
+            continue
+        }
+        if {[$next getNet] ne "NULL"} { lappend pins {*}[behind [$next getNet]] }
+    }
+    return $pins
+}
+set branch_pins [dict create]
+foreach name $port_branches { dict set branch_pins $name [behind [[[$block findInst $name] findITerm X] getNet]] }
+set gated_pins {}
+foreach inst $port_insts {
+    set pin [$inst getName]/CLK
+    if {[lsearch -exact [concat {*}[dict values $branch_pins]] $pin] < 0} { lappend gated_pins $pin }
+}
+proc mean_arrival {pins} { return [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}] }
+set target [mean_arrival $gated_pins]
+set deepest -1
+set tap_lines {}
+foreach name $port_branches {
+    set branch [$block findInst $name]
+    set pins [dict get $branch_pins $name]
+    set branch_delay [expr {[mean_arrival $pins] - [arrival $name/A]}]
+    set best -1
+    set best_error [expr {abs($target - [arrival clock_input/X] - $branch_delay)}]
+    for {set level 0} {$level < $port_delay_levels} {incr level} {
+        set error [expr {abs($target - [arrival port_delay_$level/X] - $branch_delay)}]
+        if {$error < $best_error} {
+            set best $level
+            set best_error $error
+        }
+    }
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect [expr {$best < 0 ? $root_net : [lindex $port_delays $best]}]
+    set deepest [expr {max($deepest, $best)}]
+    lappend tap_lines [list $name $best $pins]
+}
+for {set level [expr {$port_delay_levels - 1}]} {$level > $deepest} {incr level -1} {
+    set inst [$block findInst port_delay_$level]
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$inst getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+detailed_placement
+estimate_parasitics -placement
+foreach line $tap_lines {
+    lassign $line name level pins
+    puts [format "%s: delay level %d, %d port registers at %.3f ns mean, gated port registers at %.3f ns mean" \
+        $name $level [llength $pins] [mean_arrival $pins] [mean_arrival $gated_pins]]
 }
 
 # timing repair on the built tree, slow and fast corners together
