@@ -8,8 +8,9 @@ one, and a figure that rests on an estimate says so.
 Outline and pins
 ----------------
 
-The die is 2,642 x 1,775 um with the core 20 um inside it on every side, as
-fixed at RTL freeze. Runs 01 to 05 used the earlier 2,610 x 1,755 um die, and
+The die is 2,642.40 x 1,780.38 um, fixed at RTL freeze. The core is
+2,602.08 x 1,735.02 um, placed 20.16 um in from the west and east edges and
+22.68 um (six rows) in from the south and north edges. Runs 01 to 05 used the earlier 2,610 x 1,755 um die, and
 their figures below are from it.
 Samples enter on the west edge and leave on the east. The register port,
 both clocks, both resets, the scan pins and test_mode are on the south edge,

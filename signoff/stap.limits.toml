@@ -85,3 +85,8 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_chirp_cycles"
 max = 4096
+
+# outline fixed at RTL freeze: core 2,602 x 1,735 um for 53% of cells and macros with the ECO's 2%, die with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 4705000
