@@ -283,6 +283,15 @@ twelve runs at seeds 1 to 3 gave the same value on every output in every
 clk and cfg_clk cycle. The check's proof that a mutant changes no output does
 not finish on this design within its time limit, so both stay survivors.
 
+Both rules are also written as assertions in the RTL: the top level asserts
+in every cycle out of reset that each root gate's enable is high only in the
+cycles of the gating table, and the R store asserts that no read select is
+set in a cycle that follows no read. They hold in every run on the RTL. The
+mutants check draws and simulates its mutants without the RTL's assertions,
+so they do not catch the two survivors either (mutant run on the commit that
+added them: 28 of 30 and 20 of 20, the same two survivors). The two stay
+listed as weaknesses of the testbench.
+
 Each kind of check was seen to fail on a deliberately broken stand-in for
 ``stap_top``: in_ready high after a transfer, one output bit flipped, output
 data changed while stalled, cfg_ack dropped with cfg_req still high, the held
