@@ -19,7 +19,7 @@ define stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
 endef
 
-.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route final gds flow ci-flow check-flow check-floorplan early image clean-flow
+.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route route_repair final timing gds flow ci-flow check-flow check-floorplan early image clean-flow
 
 flow: detail_place
 
@@ -33,7 +33,8 @@ detail_place: $(OUT)/3_3_detail_place.odb
 cts: $(OUT)/4_cts.odb
 global_route: $(OUT)/5_1_global_route.odb
 detail_route: $(OUT)/5_2_detail_route.odb
-final: $(OUT)/6_final.odb
+route_repair: $(OUT)/5_3_route_repair.odb
+final: $(OUT)/6_final.odb timing
 gds: $(OUT)/6_final.gds
 
 # A stage reruns when the content of its inputs changes, not their dates: a fresh checkout over a
@@ -104,11 +105,29 @@ $(OUT)/sums/5_2_detail_route.sum: FORCE
 $(OUT)/5_2_detail_route.odb: $(OUT)/sums/5_2_detail_route.sum $(OUT)/5_1_global_route.odb
 	$(call stage,$(OPENROAD) flow/detail_route.tcl,5_2_detail_route)
 
+$(OUT)/sums/5_3_route_repair.sum: FORCE
+	$(call inputs_sum,flow/route_repair.tcl flow/reroute.tcl)
+
+$(OUT)/5_3_route_repair.odb: $(OUT)/sums/5_3_route_repair.sum $(OUT)/5_2_detail_route.odb
+	$(call stage,$(OPENROAD) flow/route_repair.tcl,5_3_route_repair)
+
 $(OUT)/sums/6_final.sum: FORCE
 	$(call inputs_sum,flow/final.tcl flow/clock_report.tcl)
 
-$(OUT)/6_final.odb: $(OUT)/sums/6_final.sum $(OUT)/5_2_detail_route.odb
+$(OUT)/6_final.odb: $(OUT)/sums/6_final.sum $(OUT)/5_3_route_repair.odb
 	$(call stage,$(OPENROAD) flow/final.tcl,6_final)
+
+# final timing in its own session for each mode and corner (MODE_CORNER, or MODE_CORNER_PERIOD for another clk)
+TIMING_RUNS := func_slow func_fast shift_slow shift_fast func_slow_7.042
+timing_word = $(word $(1),$(subst _, ,$(2)))
+timing: $(foreach run,$(TIMING_RUNS),$(OUT)/reports/6_final.$(run).timing.txt)
+
+$(OUT)/sums/6_timing.sum: FORCE
+	$(call inputs_sum,flow/timing.tcl flow/load.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc)
+
+$(OUT)/reports/6_final.%.timing.txt: $(OUT)/sums/6_timing.sum $(OUT)/6_final.odb
+	$(call stage,MODE=$(call timing_word,1,$*) CORNER=$(call timing_word,2,$*) \
+		$(if $(call timing_word,3,$*),CLK_PERIOD=$(call timing_word,3,$*)) TIMING_REPORT=$@ $(OPENROAD) flow/timing.tcl,6_timing_$*)
 
 $(OUT)/sums/6_final_gds.sum: FORCE
 	$(call inputs_sum,flow/gds.py)
@@ -157,4 +176,24 @@ ci:
 	cat build/ci-signoff.log; \
 	exit $$status
 
+# the whole sign-off from a clean build folder: the layout to GDS, then the sign-off command with its record
+# beside every own check, each ending in one summary line
+SIGNOFF_JOBS ?= 10
+.PHONY: signoff
+signoff:
+	@mkdir -p $(LOGS) $(CHECKS)
+	@$(MAKE) --no-print-directory gds > $(LOGS)/signoff_flow.log 2>&1 && echo "flow: $(OUT)/6_final.gds written" || \
+		{ tail -5 $(LOGS)/signoff_flow.log; echo "flow: FAIL, see $(LOGS)/signoff_flow.log"; exit 1; }
+	@status=0; \
+	signoff run signoff/stap.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_run.log 2>&1 & signoff_job=$$!; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+		echo "$$check: $$result, $$(grep -v '^make' $(CHECKS)/$$check.log | tail -1)"; \
+	done; \
+	wait $$signoff_job || status=1; \
+	echo "signoff stap: $$(tail -1 $(LOGS)/signoff_run.log)"; \
+	exit $$status
+
 -include checks.mk
+-include eco.mk
+-include views.mk

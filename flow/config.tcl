@@ -44,6 +44,8 @@ set signal_layers {Metal2 Metal5}
 set pin_layers {Metal3 Metal2}
 set channel_region_type INCLUSIVE
 set tie_fanout 8
+# macro mask pins sit one bit column apart, so a tie serves fewer of them to keep its net short
+set macro_tie_fanout 4
 
 # power grid
 set rail_width 0.44
@@ -68,7 +70,22 @@ set cluster_diameter 60
 set buffer_distance 250
 set macro_clock_lead 0.8
 set setup_margin 0.0
-set hold_margin 0.2
+set hold_margin 0.05
+
+# repair margins, from run 05's global route estimate against its extraction at the slow corner
+# setup read 0.28 ns worse once extracted (WNS -0.057 against -0.340 ns), and 10% of endpoints lost 94 ps or more
+# nets that missed a slew limit had 1.5 times their estimated capacitance, and the flops' outputs that
+# missed 300 fF had 2.5 times, so margins of 30% and 50% catch 73 of 80 and 10 of 25 at global route
+# and the repair on the routed database takes the rest on extracted parasitics
+set resize_slew_margin 30
+set resize_cap_margin 30
+set global_route_slew_margin 30
+set global_route_cap_margin 50
+set global_route_setup_margin 0.3
+set route_slew_margin 10
+set route_cap_margin 10
+set route_setup_margin 0.05
+set route_hold_margin 0.05
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -76,3 +93,14 @@ set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# extraction and timing
+# the database holds a tenth of the tech LEF's cut resistance on Via1 to TopVia2, so every cut layer
+# is given its resistance in ohms again before extraction, the values that sign-off extracts with
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# the slow corner is timed with 12% more capacitance than the nominal extraction and the fast with
+# 12% less, the kit's max and min RC as sign-off applies them
+set corner_cap_scale {slow 1.12 fast 0.88}
+set timing_threads 4
+set timing_endpoints 20

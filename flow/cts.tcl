@@ -449,6 +449,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+hold_channels
 check_placement -verbose
 estimate_parasitics -placement
 

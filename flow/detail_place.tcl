@@ -2,6 +2,7 @@ source flow/load.tcl
 load_stage 3_2_resize.odb
 
 detailed_placement
+hold_channels
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

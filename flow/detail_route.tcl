@@ -18,5 +18,9 @@ check_antennas -report_file $out/reports/5_2_antennas.txt
 if {![design_is_routed]} { error "nets are left unrouted" }
 
 save_stage 5_2_detail_route
+
+# parasitics for the repair on the routed database, extracted once the database is written, because
+# extraction drops the router's patches and leaves wires that a later detailed_route rejects (DRT-1010)
+extract_routed $out/5_2_detail_route.spef
 estimate_parasitics -placement
 report_stage 5_2_detail_route

@@ -1,6 +1,6 @@
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage 5_2_detail_route.odb
+load_stage 5_3_route_repair.odb
 
 # fill cells only, since the kit's decap cells break M1.b
 filler_placement $fill_cells
@@ -16,11 +16,9 @@ puts $views "gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_
 foreach master $macro_masters { puts $views "gds [file dirname [file dirname [macro_view $master lef]]]/gds/$master.gds" }
 close $views
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_final.spef
-read_spef $out/6_final.spef
-report_stage 6_final
+# slack, endpoints and electrical checks come from flow/timing.tcl, one session a mode and corner
+extract_routed $out/6_final.spef
+foreach corner [dict keys $corners] { read_spef -corner $corner [corner_spef $out/6_final.spef $corner] }
 source flow/clock_report.tcl
 report_clock_tree 6_final
 check_antennas -report_file $out/reports/6_final_antennas.txt

@@ -118,15 +118,23 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
             odb::dbNet_destroy $net
         }
     }
+    # a tie never serves two macros, which stand hundreds of microns apart
+    set groups {}
+    set fanouts {}
     set macro_loads [lsort -index 0 [lsort -index 1 -integer $macro_loads]]
-    set other_loads [lsort -index 0 -dictionary $other_loads]
-    foreach loads [list $macro_loads $other_loads] {
-        for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+    foreach macro [lsort -unique [lmap load $macro_loads { lindex $load 0 }]] {
+        lappend groups [lsearch -all -inline -index 0 -exact $macro_loads $macro]
+        lappend fanouts $macro_tie_fanout
+    }
+    lappend groups [lsort -index 0 -dictionary $other_loads]
+    lappend fanouts $tie_fanout
+    foreach loads $groups fanout $fanouts {
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
             set tie [odb::dbInst_create $block $master tie_$tie_count]
             set net [odb::dbNet_create $block tie_net_$tie_count]
             incr tie_count
             [$tie findITerm $port] connect $net
-            foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] { [lindex $load 2] connect $net }
+            foreach load [lrange $loads $first [expr {$first + $fanout - 1}]] { [lindex $load 2] connect $net }
         }
     }
 }

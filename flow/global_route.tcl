@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 load_stage 4_cts.odb
 set_dont_use $dont_use
 
+# the tree's legalizations can push interface flops out of their channels
+hold_channels
+
 # layers and capacity, with Metal2 kept light because the cells' pins crowd it
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -19,15 +22,17 @@ estimate_parasitics -global_routing
 
 # repair on global route parasitics, each followed by legalization and a reroute of the nets it moved
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $global_route_slew_margin -cap_margin $global_route_cap_margin
 detailed_placement
+hold_channels
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+hold_channels
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair_timing.rpt
 
 # antenna diodes on the global routes

@@ -51,6 +51,95 @@ proc report_stage {name} {
     read_constraints $base
 }
 
+# one extraction at the nominal model, then a copy for each corner with its capacitance scale in
+# the header's C_UNIT, as sign-off times max and min RC
+proc extract_routed {spef} {
+    dict for {layer ohms} $::cut_resistances { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    dict for {corner scale} $::corner_cap_scale { scale_spef $spef $corner $scale }
+}
+
+proc corner_spef {spef corner} {
+    return [file rootname $spef].$corner.spef
+}
+
+proc scale_spef {spef corner scale} {
+    set in [open $spef]
+    set out [open [corner_spef $spef $corner] w]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT (\S+) (\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+            fcopy $in $out
+            break
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
+# legalize the given cells alone, with every other placed cell locked where it stands
+proc legalize_only {insts} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    foreach inst $insts { $inst setPlacementStatus PLACED }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# interface flops that lie outside their channel, by their whole outline
+proc strayed_flops {} {
+    set strayed {}
+    foreach region [[ord::get_db_block] getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        foreach inst [$region getRegionInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+                lappend strayed [list $inst $box]
+            }
+        }
+    }
+    return $strayed
+}
+
+# detailed_placement ignores region membership (and treats a region with a group as a fence, which
+# the buffers already in the channels break), so a flop that it pushes out of its channel is put back
+# inside and legalized again alone, further in on each try because the channel's edge can be full
+proc hold_channels {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+    set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+    for {set try 1} {$try <= 5} {incr try} {
+        set strayed [strayed_flops]
+        if {![llength $strayed]} { return }
+        puts "[llength $strayed] interface flops put back into their channels, try $try"
+        set moved {}
+        foreach entry $strayed {
+            lassign $entry inst box
+            set cell [$inst getBBox]
+            set inset_x [expr {100 * $try * $site}]
+            set inset_y [expr {2 * $try * $row}]
+            set x [expr {min(max([$cell xMin], [$box xMin] + $inset_x), [$box xMax] - [$cell getDX] - $inset_x)}]
+            set y [expr {min(max([$cell yMin], [$box yMin] + $inset_y), [$box yMax] - [$cell getDY] - $inset_y)}]
+            set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+            set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+            $inst setLocation $x $y
+            lappend moved $inst
+        }
+        legalize_only $moved
+    }
+    set left [strayed_flops]
+    if {[llength $left]} { error "[llength $left] interface flops stay outside their channels: [lmap entry $left { [lindex $entry 0] getName }]" }
+}
+
 # clk at the middle of the south edge, the rest within their edge constraints
 proc place_ports {} {
     set block [ord::get_db_block]

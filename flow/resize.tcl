@@ -9,7 +9,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # a buffer at every port, then slew, capacitance and fanout repair
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $resize_slew_margin -cap_margin $resize_cap_margin
 
 # setup repair on the placement's parasitics, which sizes and buffers the drivers of long nets
 repair_timing -setup -verbose

@@ -99,16 +99,19 @@ foreach inst [expr {$legal ? $insts : {}}] {
 if {$intruders > 5} { fail "$intruders cells within macro halos in all" }
 if {!$legal} { puts "keep-outs not checked before legalization" }
 
-# interface flops inside the channel below their macro row
+# interface flops inside the channel below their macro row, by their whole outline, once placed
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
-    set outside 0
+    set outside {}
     foreach inst [$region getRegionInsts] {
-        lassign [$inst getLocation] x y
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { incr outside }
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+            lappend outside [$inst getName]
+        }
     }
-    puts "[$region getName]: [llength [$region getRegionInsts]] interface flops, $outside outside"
-    if {$outside} { fail "$outside interface flops of [$region getName] lie outside its channel" }
+    puts "[$region getName]: [llength [$region getRegionInsts]] interface flops, [llength $outside] outside"
+    if {[llength $outside]} { fail "[llength $outside] interface flops of [$region getName] lie outside its channel: [lrange $outside 0 4]" }
 }
 if {[llength [$block getRegions]] != 5} { fail "[llength [$block getRegions]] channel regions, expected 5" }
 

@@ -1,0 +1,31 @@
+source flow/load.tcl
+source flow/reroute.tcl
+set ::clock_tree_built 1
+load_stage 5_2_detail_route.odb
+set_dont_use $dont_use
+
+# parasitics extracted after detailed routing, at both corners, with nets that the repair changes
+# estimated from placement
+foreach corner [dict keys $corners] { read_spef -corner $corner [corner_spef $out/5_2_detail_route.spef $corner] }
+est::set_parasitics_src placement
+puts "before repair"
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# slew, capacitance and fanout, then setup and hold, inside one incremental global route
+set snapshot [layout_snapshot]
+routing_layers
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
+legalize_changes $snapshot
+reroute_changes $snapshot $out/reports/5_3_congestion.rpt
+
+set drc_report $out/reports/5_3_route_drc.rpt
+route_and_repair_antennas $drc_report
+check_antennas -report_file $out/reports/5_3_antennas.txt
+check_placement -verbose
+
+save_stage 5_3_route_repair
