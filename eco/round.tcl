@@ -1,0 +1,110 @@
+source flow/load.tcl
+source flow/reroute.tcl
+set ::clock_tree_built 1
+if {[info exists ::env(ECO_THREADS)]} { set_thread_count $::env(ECO_THREADS) }
+
+# previous round, timed at the revision's clock on its extracted parasitics
+set eco_period 7.042
+set start $out/start.odb
+read_views
+read_db $start
+read_constraints $eco_period
+foreach corner [dict keys $corners] {
+    set spef [corner_spef [file rootname $start].spef $corner]
+    if {![file exists $spef]} { error "no parasitics $spef for corner $corner" }
+    read_spef -corner $corner $spef
+}
+set_dont_use $dont_use
+
+# failing endpoints, setup at the slow corner and hold at the fast one
+proc write_endpoints {path} {
+    set file [open $path w]
+    set count 0
+    foreach {delay scene} {max slow min fast} {
+        foreach end [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+            puts $file "$delay\t[get_full_name [$end pin]]\t[format %.3f [expr {[$end slack] * 1e9}]]"
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+puts "failing endpoints at $eco_period ns before the round: [write_endpoints $out/reports/eco_failing_before.tsv]"
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+remove_fillers
+set snapshot [layout_snapshot]
+routing_layers
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# the area that the round may add is capped by the utilization that it gives
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set max_utilization [expr {100.0 * (1.02 * $cell_area + $macro_area) / $core_area}]
+puts [format "cell area %.1f um2, macros %.1f um2, utilization cap %.2f%%" $cell_area $macro_area $max_utilization]
+
+# setup by sizing, pin swaps and cloning only. Rebuffering builds its trees from the stored guides
+# and stopped on a net whose guide reaches fewer pins than the net has (RSZ-0074), and buffer removal
+# crashed in its slew estimate (rsz::Resizer::stitchTrees). Hold takes a small margin, because every
+# hold buffer counts against the share of instances that the ECO may touch.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 2
+
+legalize_changes $snapshot
+
+reroute_changes $snapshot $out/reports/eco_congestion.rpt
+route_and_repair_antennas $out/reports/eco_route_drc.rpt
+check_antennas -report_file $out/reports/eco_antennas.txt
+
+# change list against the previous round, antenna diodes included
+set places [lindex $snapshot 0]
+set changes [open $out/eco_changes.tsv w]
+puts $changes "instance\tkind\told_master\tnew_master"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $places $name]} {
+        puts $changes "$name\tadded\t-\t$master"
+        continue
+    }
+    lassign [dict get $places $name] old_master location orient
+    if {$old_master ne $master} {
+        puts $changes "$name\tresized\t$old_master\t$master"
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        puts $changes "$name\tmoved\t$master\t$master"
+    }
+}
+dict for {name place} $places {
+    if {[$block findInst $name] eq "NULL"} { puts $changes "$name\tremoved\t[lindex $place 0]\t-" }
+}
+close $changes
+
+# fill, then database, DEF, netlist and stream views before extraction
+filler_placement $fill_cells
+check_placement -verbose
+save_stage 6_final
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+set views [open $out/6_final.views w]
+foreach lef [concat [list $tech_lef $cell_lef] [lmap master $macro_masters { macro_view $master lef }]] { puts $views "lef $lef" }
+puts $views "gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"
+foreach master $macro_masters { puts $views "gds [file dirname [file dirname [macro_view $master lef]]]/gds/$master.gds" }
+close $views
+
+extract_routed $out/6_final.spef
