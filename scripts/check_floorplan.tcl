@@ -178,10 +178,10 @@ proc clock_source {net} {
     set source_of($net) $source
     return $source
 }
-# the net behind the buffers and inverters that placement and repair added, and its driver
+# the net behind the buffers, inverters and hold delay cells that placement and repair added, and its driver
 proc root {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf_|inv_|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
             return [root [[[$iterm getInst] findITerm A] getNet]]
         }
     }
