@@ -61,7 +61,7 @@ proc legalize_changes {snapshot} {
 }
 
 # the detailed routes of changed nets go, so that the router draws them afresh on their new guides
-proc reroute_changes {snapshot congestion_report} {
+proc destroy_changed_wires {snapshot} {
     set nets [changed_nets $snapshot]
     set destroyed 0
     foreach net $nets {
@@ -72,17 +72,26 @@ proc reroute_changes {snapshot congestion_report} {
         }
     }
     puts "[llength $nets] nets changed, $destroyed routed wires removed"
+}
+
+proc reroute_changes {snapshot congestion_report} {
+    destroy_changed_wires $snapshot
     global_route -end_incremental -congestion_report_file $congestion_report
 }
 
 # detailed route of what is open, then diodes where antenna rules still fail and a reroute of their nets
 proc route_and_repair_antennas {drc_report} {
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+    # each round reroutes from pin access on, so rounds stop once one leaves as many violations as before
     set round 0
-    while {[check_antennas] && $round < $::antenna_iterations} {
+    set before [check_antennas]
+    while {$before && $round < $::antenna_iterations} {
         repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
         detailed_route -output_drc $drc_report -verbose 1
         incr round
+        set after [check_antennas]
+        if {$after >= $before} break
+        set before $after
     }
     if {![design_is_routed]} { error "nets are left unrouted" }
 }

@@ -13,15 +13,17 @@ report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# slew, capacitance and fanout, then setup and hold, inside one incremental global route
+# slew, capacitance and fanout, then setup and hold, with changed nets estimated from placement
+# no incremental global route here, since its routes miss the pins of diodes that detailed routing
+# added and repair then stops on them (GRT-0703); a whole new global route gives every net its guides
 set snapshot [layout_snapshot]
-routing_layers
-global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 legalize_changes $snapshot
-reroute_changes $snapshot $out/reports/5_3_congestion.rpt
+destroy_changed_wires $snapshot
+routing_layers
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_3_congestion.rpt
 
 set drc_report $out/reports/5_3_route_drc.rpt
 route_and_repair_antennas $drc_report
