@@ -30,8 +30,8 @@ each supply every 150 um, with VDD straps 37.5 um and VSS straps 112.5 um
 above the die's south edge and every 150 um from there. The block's static
 IR drop is measured with the supply fed only where those straps cross the
 TopMetal1 pins of their net (``signoff/stap.sources.toml``, written by
-``make ir-sources`` from a database, to be written again for the frozen
-outline). Fed so, the block's static drop in run 05 was 0.08% on VDD
+``make ir-sources`` from a database of the frozen outline). Fed so, the
+block's static drop in run 05 was 0.08% on VDD
 (1.0 mV) and 0.19% on VSS (2.3 mV). A chip top with another strap pitch must
 measure the block again. The block's drop adds to the chip top's own.
 
@@ -40,8 +40,8 @@ Clocks
 
 clk and cfg_clk are asynchronous. The block's clock trees start at its pins,
 and the insertion delay from the clk pin to any register or macro clock pin
-is at most 3.0 ns at the slow corner (0.80 to 2.28 ns in run 05, 0.41 to
-1.15 ns at the fast corner). The macro clock pins are tapped about
+is at most 3.0 ns at the slow corner (0.93 to 2.75 ns at the registers in
+run 07, 0.42 to 1.45 ns at the fast corner). The macro clock pins are tapped about
 0.8 ns ahead of the registers around them, so the chip top must not balance
 to the macro pins.
 

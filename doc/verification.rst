@@ -314,14 +314,16 @@ each part.
 Known weaknesses
 ----------------
 
-The sign-off's rtl check does not prove the final netlist equal to the RTL
-in run 05: 34 registers differ, 781 have no partner and 634 stay undecided,
-while the final netlist is proved equal to the synthesized one and every
-bench run passes on both netlists. Among the unmatched registers is the
-rotator's two-dimensional vector array, which synthesis names by one flat
-index (``qrd.u_rotator.vector[1040]``), and the registers that differ (the
-rotator's x_re and x_im) are loaded from it. The other unmatched groups (the
-multipliers' partial products among them) are not diagnosed yet.
+In run 05 the sign-off's rtl check did not prove the final netlist equal to
+the RTL: 34 registers differed, 781 had no partner and 634 stayed
+undecided. The causes were synthesis folding sign-bit copies and equal bits
+into one flop, the FSM pass recoding the weight unit's state, and
+two-dimensional arrays that synthesis took for memories and renumbered.
+Synthesis now keeps every flop and the RTL encoding, and those arrays are
+registers of their own generate blocks. In run 07 every register has its
+partner and none differs. 733 of the 32,622 compare points, the
+multipliers' partial products, are not proved and rest on the check's
+random runs of 20,000 cycles, which found no difference.
 
 The other cases meet an exact tie in back-substitution only by chance, about
 once in 4,000 row parts, so the roundings there are guarded by the ties case

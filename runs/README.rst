@@ -83,3 +83,13 @@ figures that the sign-off's record check compares, written by
      - not run
      - 1.16
      - 46.9%
+   * - :doc:`07-frozen-outline-closure`
+     - a67461d (RTL 4b126ca, flow a67461d)
+     - GDS, sign-off without drc, drc alone
+     - +0.081 / 0.0
+     - -0.230 / -1.7 (flow)
+     - met
+     - 0
+     - 0 (router); drc check not finished
+     - 1.35
+     - 51.2%
