@@ -16,7 +16,7 @@ timing ECO rounds.
 
 The RTL is complete at full size and frozen at commit 7809d0a, with the
 outline fixed at RTL freeze (core 2,602.08 x 1,735.02 um, die 2,642.40 x
-1,780.38 um, specification, Floorplan). Five changes after the freeze, each
+1,780.38 um, specification, Floorplan). The changes after the freeze, each
 called for by a line of run 05's sign-off, are listed in the specification's
 change table and were made at commit 4b126ca. Run 07 built that RTL from
 synthesis to GDS on the frozen outline with the flow of commit a67461d, and
