@@ -19,7 +19,7 @@ define stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
 endef
 
-.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route route_repair final timing gds flow ci-flow check-flow check-floorplan early image clean-flow
+.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route route_repair antenna_fix final timing gds flow ci-flow check-flow check-floorplan early image clean-flow
 
 flow: detail_place
 
@@ -34,6 +34,7 @@ cts: $(OUT)/4_cts.odb
 global_route: $(OUT)/5_1_global_route.odb
 detail_route: $(OUT)/5_2_detail_route.odb
 route_repair: $(OUT)/5_3_route_repair.odb
+antenna_fix: $(OUT)/5_4_antenna_fix.odb
 final: $(OUT)/6_final.odb timing
 gds: $(OUT)/6_final.gds
 
@@ -111,10 +112,16 @@ $(OUT)/sums/5_3_route_repair.sum: FORCE
 $(OUT)/5_3_route_repair.odb: $(OUT)/sums/5_3_route_repair.sum $(OUT)/5_2_detail_route.odb
 	$(call stage,$(OPENROAD) flow/route_repair.tcl,5_3_route_repair)
 
+$(OUT)/sums/5_4_antenna_fix.sum: FORCE
+	$(call inputs_sum,flow/antenna_fix.tcl flow/reroute.tcl)
+
+$(OUT)/5_4_antenna_fix.odb: $(OUT)/sums/5_4_antenna_fix.sum $(OUT)/5_3_route_repair.odb
+	$(call stage,$(OPENROAD) flow/antenna_fix.tcl,5_4_antenna_fix)
+
 $(OUT)/sums/6_final.sum: FORCE
 	$(call inputs_sum,flow/final.tcl flow/clock_report.tcl)
 
-$(OUT)/6_final.odb: $(OUT)/sums/6_final.sum $(OUT)/5_3_route_repair.odb
+$(OUT)/6_final.odb: $(OUT)/sums/6_final.sum $(OUT)/5_4_antenna_fix.odb
 	$(call stage,$(OPENROAD) flow/final.tcl,6_final)
 
 # final timing in its own session for each mode and corner (MODE_CORNER, or MODE_CORNER_PERIOD for another clk)
@@ -176,22 +183,39 @@ ci:
 	cat build/ci-signoff.log; \
 	exit $$status
 
-# the whole sign-off from a clean build folder: the layout to GDS, then the sign-off command with its record
-# beside every own check, each ending in one summary line
-SIGNOFF_JOBS ?= 10
+# the whole sign-off from a clean build folder: the base layout to GDS and its views, the timing ECO
+# rounds and theirs, the sign-off command on both revisions with its record, every own check on both
+# final databases and the change budget, each ending in one summary line
+SIGNOFF_JOBS ?= 8
+ECO_CHECKS := build/checks-eco
+# four-state simulates the synthesized netlist, which the rounds leave as it is
+OWN_CHECKS_ECO := $(filter-out check-four-state,$(OWN_CHECKS))
 .PHONY: signoff
 signoff:
-	@mkdir -p $(LOGS) $(CHECKS)
-	@$(MAKE) --no-print-directory gds > $(LOGS)/signoff_flow.log 2>&1 && echo "flow: $(OUT)/6_final.gds written" || \
+	@mkdir -p $(LOGS) $(CHECKS) $(ECO_CHECKS)
+	@$(MAKE) --no-print-directory gds views > $(LOGS)/signoff_flow.log 2>&1 && echo "flow: $(OUT)/6_final.gds written" || \
 		{ tail -5 $(LOGS)/signoff_flow.log; echo "flow: FAIL, see $(LOGS)/signoff_flow.log"; exit 1; }
 	@status=0; \
-	signoff run signoff/stap.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_run.log 2>&1 & signoff_job=$$!; \
+	signoff run signoff/stap.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_run.log 2>&1 & base_job=$$!; \
+	eco_job=""; \
+	if $(MAKE) --no-print-directory $(ECO_OUT)/6_final.gds eco-timing views-eco > $(LOGS)/signoff_eco.log 2>&1; then \
+		echo "eco: $(ECO_OUT)/6_final.gds written"; \
+		signoff run signoff/stap_eco.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_eco_run.log 2>&1 & eco_job=$$!; \
+	else tail -5 $(LOGS)/signoff_eco.log; echo "eco: FAIL, see $(LOGS)/signoff_eco.log"; status=1; fi; \
+	if $(MAKE) --no-print-directory eco-budget > $(ECO_CHECKS)/eco-budget.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	echo "eco-budget: $$result, $$(tail -1 $(ECO_CHECKS)/eco-budget.log)"; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-		echo "$$check: $$result, $$(grep -v '^make' $(CHECKS)/$$check.log | tail -1)"; \
+		echo "$$check base: $$result, $$(grep -v '^make' $(CHECKS)/$$check.log | tail -1)"; \
 	done; \
-	wait $$signoff_job || status=1; \
+	for check in $(OWN_CHECKS_ECO); do \
+		if $(MAKE) --no-print-directory $$check OUT=$(ECO_OUT) CHECKS=$(ECO_CHECKS) > $(ECO_CHECKS)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+		echo "$$check eco: $$result, $$(grep -v '^make' $(ECO_CHECKS)/$$check.log | tail -1)"; \
+	done; \
+	wait $$base_job || status=1; \
 	echo "signoff stap: $$(tail -1 $(LOGS)/signoff_run.log)"; \
+	if [ -n "$$eco_job" ]; then wait $$eco_job || status=1; echo "signoff stap_eco: $$(tail -1 $(LOGS)/signoff_eco_run.log)"; \
+	else echo "signoff stap_eco: not run, the rounds failed"; status=1; fi; \
 	exit $$status
 
 -include checks.mk

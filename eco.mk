@@ -19,7 +19,7 @@ $(ECO_OUT)/start.%.spef: $(basename $(ECO_START)).%.spef
 	cp $< $@
 
 $(ECO_OUT)/6_final.odb: LOGS := $(ECO_OUT)/logs
-$(ECO_OUT)/6_final.odb: $(ECO_OUT)/start.odb $(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/start.$(corner).spef) eco/round.tcl
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/start.odb $(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/start.$(corner).spef) eco/round.tcl flow/reroute.tcl
 	$(call stage,FLOW_OUT=$(ECO_OUT) $(OPENROAD) eco/round.tcl,eco_round)
 
 $(ECO_OUT)/6_final.gds: LOGS := $(ECO_OUT)/logs

@@ -36,8 +36,6 @@ report_worst_slack -min -digits 3
 
 remove_fillers
 set snapshot [layout_snapshot]
-routing_layers
-global_route -start_incremental
 est::set_parasitics_src placement
 
 # the area that the round may add is capped by the utilization that it gives
@@ -63,13 +61,19 @@ puts [format "cell area %.1f um2, macros %.1f um2, utilization cap %.2f%%" $cell
 # and stopped on a net whose guide reaches fewer pins than the net has (RSZ-0074), and buffer removal
 # crashed in its slew estimate (rsz::Resizer::stitchTrees). Hold takes a small margin, because every
 # hold buffer counts against the share of instances that the ECO may touch.
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 2
 
 legalize_changes $snapshot
 
-reroute_changes $snapshot $out/reports/eco_congestion.rpt
+# the changed nets lose their wires and are drawn again; the global route covers every net, as in the
+# base's route repair stage, because the incremental one stops on diodes that detailed routing added
+# (GRT-0703), and detailed routing then draws only the nets without wires
+destroy_changed_wires $snapshot
+routing_layers
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/eco_congestion.rpt
 route_and_repair_antennas $out/reports/eco_route_drc.rpt
+route_antenna_pins $out/reports/eco_antennas_before.txt $out/reports/eco_congestion_diodes.rpt $out/reports/eco_route_drc_diodes.rpt
 check_antennas -report_file $out/reports/eco_antennas.txt
 
 # change list against the previous round, antenna diodes included

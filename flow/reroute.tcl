@@ -56,8 +56,45 @@ proc changed_nets {snapshot} {
 proc legalize_changes {snapshot} {
     set changed [changed_insts $snapshot]
     puts "[llength $changed] instances new, resized or moved"
-    legalize_only $changed
+    set placed [lsearch -all -inline -exact -index 1 [lmap inst [[ord::get_db_block] getInsts] { list $inst [$inst getPlacementStatus] }] PLACED]
+    if {[catch {legalize_only $changed} message]} {
+        foreach entry $placed { [lindex $entry 0] setPlacementStatus PLACED }
+        puts "legalization with every other cell locked failed ($message), neighbours within 10 um freed"
+        legalize_near $changed 10.0
+    }
     hold_channels
+}
+
+# the given cells onto legal sites, with the placed cells within distance (um) of one of them free to
+# make room and all others locked, for a cell that grows in a full row
+proc legalize_near {insts distance} {
+    set block [ord::get_db_block]
+    set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
+    set boxes [lmap inst $insts { set box [$inst getBBox]; list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}] }]
+    set free [dict create]
+    foreach inst $insts { dict set free [$inst getName] 1 }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach b $boxes {
+            lassign $b x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                dict set free [$inst getName] 1
+                break
+            }
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    puts "[dict size $free] cells free to legalize, [llength $held] locked"
+    foreach inst $insts { $inst setPlacementStatus PLACED }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
 # the detailed routes of changed nets go, so that the router draws them afresh on their new guides
@@ -74,11 +111,6 @@ proc destroy_changed_wires {snapshot} {
     puts "[llength $nets] nets changed, $destroyed routed wires removed"
 }
 
-proc reroute_changes {snapshot congestion_report} {
-    destroy_changed_wires $snapshot
-    global_route -end_incremental -congestion_report_file $congestion_report
-}
-
 # detailed route of what is open, then diodes where antenna rules still fail and a reroute of their nets
 proc route_and_repair_antennas {drc_report} {
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
@@ -93,5 +125,180 @@ proc route_and_repair_antennas {drc_report} {
         if {$after >= $before} break
         set before $after
     }
+    if {![design_is_routed]} { error "nets are left unrouted" }
+}
+
+# the worst pins of one electrical check (max_slew or max_capacitance) over every loaded corner, as
+# {pin limit value} from the timer's own report; a line of the table that does not parse stops the stage
+proc electrical_pins {check count} {
+    sta::with_output_to_variable text [list report_check_types -$check -max_count $count -digits 4]
+    if {![regexp -line "^[string map {_ { }} $check]\$" $text]} { error "report_check_types -$check gave no table: $text" }
+    set pins {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^(max_slew|max_capacitance|max slew|max capacitance|Pin |-+$)} $line]} continue
+        if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)( \((VIOLATED|MET)\))?$} $line -> pin limit value]} {
+            error "report_check_types -$check: line not understood: $line"
+        }
+        lappend pins [list $pin $limit $value]
+    }
+    return $pins
+}
+
+# drivers whose extracted load is still within the margin of their limit after repair_design, which
+# rebuffers from placement estimates and leaves such nets as they are (on run 07's final database it
+# took up 20 nets and changed none): each driver takes the smallest size of its family that allows
+# twice its load, or else the largest that holds the load within the margin, and never a smaller one
+proc size_overloaded_drivers {margin} {
+    set limits [liberty_max_capacitance [cell_lib slow]]
+    set drivers [dict create]
+    foreach entry [concat [electrical_pins max_capacitance 200] [electrical_pins max_slew 200]] {
+        lassign $entry name limit value
+        if {$value < $limit * (1.0 - $margin / 100.0)} continue
+        set net [get_nets -of_objects [get_pins $name]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name $driver] $net
+        }
+    }
+    set sized 0
+    dict for {name net} $drivers {
+        set inst [get_cells -of_objects [get_pins $name]]
+        set master [get_property $inst ref_name]
+        set load [net_load [get_full_name $net]]
+        if {![regexp {^(.*_)(\d+)$} $master -> family]} { puts "overloaded $name: $master has no sizes"; continue }
+        set sizes {}
+        dict for {cell limit} $limits {
+            if {[string match ${family}* $cell] && [regexp {^\d+$} [string range $cell [string length $family] end]] \
+                    && [lsearch -exact $::dont_use $cell] < 0} {
+                lappend sizes [list [string range $cell [string length $family] end] $cell $limit]
+            }
+        }
+        set best ""
+        set fallback ""
+        set now [string range $master [string length $family] end]
+        foreach size [lsort -integer -index 0 $sizes] {
+            lassign $size drive cell limit
+            if {$drive <= $now} continue
+            if {$best eq "" && $limit >= 2.0 * $load} { set best $cell }
+            if {$limit >= $load * (1.0 + $margin / 100.0)} { set fallback $cell }
+        }
+        if {$best eq ""} { set best $fallback }
+        if {$best eq "" || $best eq $master} { puts "overloaded $name: $master kept at [format %.1f $load] pF"; continue }
+        puts "overloaded $name: $master to $best for [format %.3f $load] pF"
+        replace_cell $inst $best
+        incr sized
+    }
+    puts "overloaded drivers sized: $sized"
+}
+
+# a net's total capacitance at the slow corner, in pF, from the timer's net report
+proc net_load {net} {
+    sta::with_output_to_variable text [list report_net -corner slow -digits 4 $net]
+    if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low - high]} { error "no capacitance for $net: $text" }
+    return [expr {$high ne "" ? $high : $low}]
+}
+
+# each cell's smallest max_capacitance over its pins, in pF, from a Liberty file
+proc liberty_max_capacitance {lib} {
+    set limits [dict create]
+    set in [open $lib]
+    set cell ""
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} { set cell $name; continue }
+        if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} { dict set limits $cell $value }
+        }
+    }
+    close $in
+    if {![dict size $limits]} { error "no max_capacitance read from $lib" }
+    return $limits
+}
+
+# register clock pins whose slew at the slow corner is over the threshold get a clock buffer at the
+# centre of such sinks of one tree net, fed from that net: the sign-off limits clock-pin slew at the
+# typical corner, which the flow does not load, and the threshold stands for it (config.tcl)
+proc relay_slow_clock_sinks {threshold buffer} {
+    set scenes [sta::find_scenes slow]
+    set groups [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![[$inst getMaster] isSequential] || [string match *lgcp* [[$inst getMaster] getName]]} continue
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} { set slew [expr {max($slew, [$vertex slew_scenes_string $rf $scenes max 0 4])}] }
+        }
+        if {$slew <= $threshold} continue
+        set iterm [$inst findITerm CLK]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+        puts "slow clock sink [get_full_name $pin]: [format %.3f $slew] ns"
+    }
+    set block [ord::get_db_block]
+    set relayed 0
+    dict for {net_name iterms} $groups {
+        set net [$block findNet $net_name]
+        set sx 0
+        set sy 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] ok x y
+            incr sx $x
+            incr sy $y
+        }
+        set name relay_[incr relayed]_[regsub -all {[^A-Za-z0-9_]} $net_name _]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+        $inst setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm X] connect $output
+    }
+    puts "slow clock sinks relayed: [dict size $groups] nets"
+}
+
+# a diode beside each pin that still breaks an antenna rule after the router's rounds, on a net drawn
+# afresh: repair_antennas put its diodes by other pins of such a net and left the rule broken (run 08)
+proc diodes_at_violating_pins {report} {
+    check_antennas -report_file $report
+    set block [ord::get_db_block]
+    set pins {}
+    set net ""
+    set pin ""
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s+\(} $line -> inst term]} { set pin [list $net $inst $term]; continue }
+        if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} { lappend pins $pin }
+    }
+    close $in
+    set diodes {}
+    foreach entry $pins {
+        lassign $entry net_name inst_name term
+        set net [$block findNet $net_name]
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        if {$net eq "NULL" || $inst eq "NULL"} { error "antenna report names $net_name and $inst_name, not in the database" }
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::antenna_cell] ANTENNA_PIN_[llength $diodes]_[$inst getName]]
+        lassign [[$inst findITerm $term] getAvgXY] ok x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "diode beside $inst_name/$term on $net_name"
+        lappend diodes $diode
+    }
+    if {[llength $diodes]} { legalize_only $diodes }
+    return [llength $diodes]
+}
+
+# the nets that keep an antenna violation get their diodes and are routed again
+proc route_antenna_pins {report congestion_report drc_report} {
+    if {![diodes_at_violating_pins $report]} { return }
+    routing_layers
+    global_route -congestion_iterations 100 -congestion_report_file $congestion_report
+    detailed_route -output_drc $drc_report -verbose 1
     if {![design_is_routed]} { error "nets are left unrouted" }
 }

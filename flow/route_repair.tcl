@@ -17,7 +17,16 @@ report_worst_slack -min -digits 3
 # no incremental global route here, since its routes miss the pins of diodes that detailed routing
 # added and repair then stops on them (GRT-0703); a whole new global route gives every net its guides
 set snapshot [layout_snapshot]
+# scan_en and test_mode are left free for the electrical repair, as in the resize stage, since repair
+# skips nets under case analysis and run 07 signed off 13 test_mode pins over their slew limit
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+size_overloaded_drivers $route_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# clock-pin slew: run 07 signed off 4 address-replica flops at 184.5 ps against 150 ps at the typical
+# corner, where the same pins read 1.23 times that at the slow corner, so 150 ps less 10% is 0.165 ns here
+relay_slow_clock_sinks 0.165 [lindex $clock_buffers 1]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 legalize_changes $snapshot

@@ -112,6 +112,7 @@ foreach sink $sinks {
     if {$total > $worst} {
         set worst $total
         set worst_pin $pin
+        set worst_levels [list $root $trunk $local]
     }
     set least [expr {min($least, $total)}]
 }
@@ -142,5 +143,6 @@ if {$slew_limit ne ""} {
 }
 
 puts $figure
+if {[info exists worst_pin]} { puts [format "clk insertion %s %s worst sink %s: root %.3f, trunk %.3f, local %.3f" $mode $corner $worst_pin {*}$worst_levels] }
 foreach failure [lrange $failures 0 9] { puts "FAIL $failure" }
 if {[llength $failures]} { exit 1 }
