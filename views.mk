@@ -1,5 +1,5 @@
 VIEWS_CORNERS := slow typ fast
-.PHONY: views views-eco
+.PHONY: views views-eco commit-views commit-views-eco pins
 
 # abstract and netlist, and the block's own constraints for the chip top with ideal clocks, so that
 # port delays count from the clock port
@@ -76,3 +76,20 @@ endef
 
 $(eval $(call views_rules,$(OUT),7.353,views))
 $(eval $(call views_rules,$(ECO_OUT),7.042,views-eco))
+
+# the abstract and timing models that the repository keeps for each revision, which the sign-off
+# compares with the ones just built ([[rebuilt]])
+COMMITTED_VIEWS := stap_top.lef $(foreach corner,$(VIEWS_CORNERS),stap_top_$(corner).lib)
+
+commit-views: views
+	mkdir -p views/base
+	cp $(addprefix $(OUT)/views/,$(COMMITTED_VIEWS)) views/base/
+
+commit-views-eco: views-eco
+	mkdir -p views/eco
+	cp $(addprefix $(ECO_OUT)/views/,$(COMMITTED_VIEWS)) views/eco/
+
+pins: doc/pins.rst
+
+doc/pins.rst: views/base/stap_top.lef scripts/pin_table.py rtl/stap_top.sv
+	python3 scripts/pin_table.py $< $@

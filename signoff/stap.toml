@@ -62,3 +62,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL carries the scan ports, with scan_out tied low, and test_mode only opens the clock gates and bypasses the reset synchronizers"
+
+# hand-off views kept in the repository, against the ones built from this database
+[[rebuilt]]
+committed = "views/base/stap_top.lef"
+built = "build/flow/views/stap_top.lef"
+
+[[rebuilt]]
+committed = "views/base/stap_top_*.lib"
+built = "build/flow/views/stap_top_*.lib"

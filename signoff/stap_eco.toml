@@ -74,3 +74,12 @@ reason = "scan chains are stitched after global placement; the RTL carries the s
 [[goal]]
 figure = "period_ns"
 max = 7.042
+
+# hand-off views kept in the repository, against the ones built from this database
+[[rebuilt]]
+committed = "views/eco/stap_top.lef"
+built = "build/eco/round1/views/stap_top.lef"
+
+[[rebuilt]]
+committed = "views/eco/stap_top_*.lib"
+built = "build/eco/round1/views/stap_top_*.lib"
