@@ -115,10 +115,10 @@ Findings
        every 200 to 250 um, at most 0.55 ns local. No leaf gates on macro
        clocks or capture flops.
      - insertion delay script at every corner and mode (``make
-       check-insertion``): 2.747 ns at most at the slow corner in run 07
-       (2.284 ns in run 05). The port branches and the levels added for the
-       fanout limit move delay between the budget's levels, which is not
-       derived again yet
+       check-insertion``): 2.871 ns at most at the slow corner in run 08
+       (2.747 ns in run 07, 2.284 ns in run 05). The local levels outgrew
+       their 0.55 ns, so the budget by level is set again from run 08's tree
+       in the specification (Clocks), at 2.95 ns in total
    * - B4
      - a = lambda r^2 + abs(x)^2 puts a second multiply in series, and the
        interpolation add needs its own register, so the stage plan reads 15

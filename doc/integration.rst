@@ -1,29 +1,75 @@
 Integration notes
 =================
 
-These notes give the chip top what it needs to place, feed and time the
-block. Figures come from the routed database of the run named with each
-one, and a figure that rests on an estimate says so.
+The block is delivered in two revisions from one frozen netlist: the base,
+signed off with clk at 136 MHz (7.353 ns), and the 142 MHz revision (7.042 ns),
+which timing ECO rounds make from the base's routed database without a change
+of function. Both have the same outline, pins, macros, power grid, clock gates
+and clock tree structure, so the chip top places either one in the same slot.
+Figures come from the routed database of the run named with each one, and a
+figure that rests on an estimate says so.
+
+Views
+-----
+
+``make views`` writes the base's views to ``build/flow/views`` and
+``make views-eco`` the revision's to ``build/eco/round1/views``, each from its
+final database. The LEF abstract and the three Liberty models of each revision
+are kept in the repository under ``views/base`` and ``views/eco``, and the
+sign-off checks that they equal the ones built from the databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - kept in the repository
+   * - layout
+     - ``stap_top.gds``
+     - no
+   * - LEF abstract
+     - ``stap_top.lef``
+     - yes
+   * - timing model, slow, typical and fast corners
+     - ``stap_top_slow.lib``, ``stap_top_typ.lib``, ``stap_top_fast.lib``
+     - yes
+   * - netlist
+     - ``stap_top.v``
+     - no
+   * - parasitics at each corner
+     - ``stap_top_slow.spef``, ``stap_top_typ.spef``, ``stap_top_fast.spef``
+     - no
+   * - constraints for the chip top
+     - ``stap_top.sdc``
+     - no
+
+Each Liberty model is written in a session of its own corner, from the
+functional constraints without the input driving cell, so that the chip top's
+own drivers are counted once. The slow model uses the maximum RC extraction
+and the fast model the minimum, as the sign-off times them. The typical model
+uses the nominal extraction. The kit's fast SRAM model is characterized at
+-55 C where the cells' fast corner is at -40 C, so the fast model mixes the
+two temperatures.
 
 Outline and pins
 ----------------
 
-The die is 2,642.40 x 1,780.38 um, fixed at RTL freeze. The core is
-2,602.08 x 1,735.02 um, placed 20.16 um in from the west and east edges and
-22.68 um (six rows) in from the south and north edges. Runs 01 to 05 used the earlier 2,610 x 1,755 um die, and
-their figures below are from it.
-Samples enter on the west edge and leave on the east. The register port,
-both clocks, both resets, the scan pins and test_mode are on the south edge,
-with clk at its middle. Signal pins are on Metal2 (south edge) and Metal3
-(west and east edges).
+The die is 2,642.40 x 1,780.38 um (4.704 mm2), fixed at RTL freeze. The core
+is 2,602.08 x 1,735.02 um, placed 20.16 um in from the west and east edges and
+22.68 um (six rows) in from the south and north edges. Samples enter on the
+west edge and leave on the east. The register port, both clocks, both resets,
+the scan pins and test_mode are on the south edge, with clk at its middle.
+Signal pins are on Metal2 (south edge) and Metal3 (west and east edges). The
+block uses the routing layers up to Metal5 and TopMetal1 for its supply.
+
+.. include:: pins.rst
 
 Supply
 ------
 
-The block's supply pins are its TopMetal1 stripes and ring. The stripes are
-4 um wide and run north-south, each net every 75.6 um and the two nets
-37.8 um apart. The block draws nothing on TopMetal2, which is left to the
-chip top.
+The block's supply pins are its TopMetal1 stripes. The stripes are 4 um wide
+and run north-south, each net every 75.6 um and the two nets 37.8 um apart.
+The block draws nothing on TopMetal2, which is left to the chip top.
 
 The chip top is expected to run TopMetal2 straps east-west across the block,
 each supply every 150 um, with VDD straps 37.5 um and VSS straps 112.5 um
@@ -31,23 +77,79 @@ above the die's south edge and every 150 um from there. The block's static
 IR drop is measured with the supply fed only where those straps cross the
 TopMetal1 pins of their net (``signoff/stap.sources.toml``, written by
 ``make ir-sources`` from a database of the frozen outline). Fed so, the
-block's static drop in run 05 was 0.08% on VDD
-(1.0 mV) and 0.19% on VSS (2.3 mV). A chip top with another strap pitch must
-measure the block again. The block's drop adds to the chip top's own.
+block's static drop in run 08 was 0.20% on VDD (2.37 mV) and 0.07% on VSS
+(0.86 mV). A chip top
+with another strap pitch must measure the block again. The block's drop adds
+to the chip top's own.
 
-Clocks
-------
+Metal fill and density are left to the chip top. The block's GDS holds
+filler cells in its rows and no metal fill.
+
+Clocks and timing
+-----------------
 
 clk and cfg_clk are asynchronous. The block's clock trees start at its pins,
-and the insertion delay from the clk pin to any register or macro clock pin
-is at most 3.0 ns at the slow corner (0.93 to 2.75 ns at the registers in
-run 07, 0.42 to 1.45 ns at the fast corner). The macro clock pins are tapped about
-0.8 ns ahead of the registers around them, so the chip top must not balance
-to the macro pins.
+and the insertion delay from the clk pin to any register or macro clock pin is
+at most 3.0 ns at every corner and mode:
 
-Test
-----
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest register or macro pin (ns)
+     - earliest (ns)
+     - clk port registers, mean (ns)
+   * - slow
+     - 2.871
+     - 0.931
+     - 1.995
+   * - typical
+     - 2.018
+     - 0.611
+     - 1.294
+   * - fast
+     - 1.502
+     - 0.424
+     - 0.888
+
+The figures are run 08's, from ``make check-insertion`` (latest and
+earliest, without derates) and from the sign-off's port skew check (mean),
+and are the same in the func and shift modes.
+
+The macro clock pins are tapped about 0.8 ns ahead of the registers around
+them, so the chip top must not balance to the macro pins. The timing models
+carry the block's clock insertion in their arcs, so the chip top times the
+block with ideal clocks at its pins and balances clk against the Doppler
+block with the insertion above.
+
+The stream ports take 45% of the clk period as input delay and 40% as output
+delay, counted from the clock at the pin. The register port takes 10 ns each
+way of the 20 ns cfg_clk period. ``stap_top.sdc`` carries these budgets, the
+port loads and the asynchronous relation of the two clocks, and the chip top
+must meet them on its side. The revision's SDC differs from the base's only
+in the clk period, from which the stream budgets follow.
+
+Test and resets
+---------------
 
 Scan has eight chains: chains 0 to 6 on clk, chain 7 on cfg_clk. Shifting
 holds scan_en, test_mode, rst_n and cfg_rst_n at 1, with both clocks at
-20 ns.
+20 ns. test_mode opens every clock gate and takes both resets straight from
+their pins. In functional operation scan_en and test_mode are held at 0. Both
+resets assert asynchronously and are released through two-flop synchronizers,
+so the chip top needs no reset sequencing beyond running both clocks while a
+reset is released.
+
+The 142 MHz revision
+--------------------
+
+The revision is made from the base's final database by timing ECO rounds
+(``eco/round.tcl``), each of which may only resize cells, insert or remove
+buffers and move cells, with the nets that it touched routed again. The
+outline, pins, macros, power grid, clock gates and clock tree structure stay
+as they are, and the netlist stays equal to the frozen one. The first round
+on run 08 sized 14 cells and added one buffer, which brought the estimated
+setup at 7.042 ns from -0.230 ns to +0.057 ns, but its detailed routing
+stopped with DRT-1231 at a pin of ``chirp_buffer.g_bank[0]``. The revision
+therefore has no routed database and no views yet, and until it does the
+chip top has only the base's views.

@@ -549,31 +549,45 @@ the cycles of the table, and the testbench fails on such an assertion.
 
 The insertion delay from the clk pin to any register or macro clock pin is at
 most 3.0 ns at the slow corner, so that the chip top can balance the block
-with the Doppler block. It is budgeted by level:
+with the Doppler block. The first plan budgeted 0.36 ns for the input buffer
+and root gate, 1.60 ns for a scripted trunk up the centre gap and 0.55 ns for
+the local levels. The built tree spends less in its trunk and more in its
+local levels, because the trunk's taps lie up to 1.3 mm from their flops and
+the local levels hold the tree builder's buffers, the nets split to the
+fanout limit of 8 and the relays to far sinks. The budget is therefore set
+from the tree of run 08, taken at its latest sink (``qrd.train_half_reg``)
+by the insertion check:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - budget (ns)
+     - run 08, slow corner (ns)
    * - input buffer and root gate
-     - 0.36
-   * - scripted trunk of large buffers every 200 to 250 um up the centre gap
-     - 1.60
-   * - local levels
-     - 0.55
+     - 0.40
+     - 0.376
+   * - trunk, from the root gate to the tap
+     - 1.10
+     - 1.055
+   * - local levels, from the tap to the register
+     - 1.45
+     - 1.441
    * - total
-     - 2.51
+     - 2.95
+     - 2.871
    * - margin to the specification's 3.0 ns
-     - 0.49
+     - 0.05
+     - 0.129
 
-The trunk spacing follows from the distance of about 2,250 um from the pin to
-the training row's capture flops. At a buffer every 100 um the insertion
-would reach 3.5 ns. The built tree of run 05 has eight sg13g2_buf_16 trunk
-stages about 230 um apart and reaches 2.28 ns at the slow corner. Its trunk
-takes 1.15 ns, but its local levels take up to 0.90 ns, over their 0.55 ns
-budget, because the taps of a single centre trunk lie up to 1.3 mm from
-their flops.
+The trunk has nine sg13g2_buf_16 stages about 230 um apart. At the typical
+and fast corners the same sink is reached at 2.018 ns and 1.502 ns, and both
+modes give the same figures, since the shift mode only opens the gates. The
+port registers hang on branches of their own behind delay chains that hold
+them within 0.5 ns of their mean, so on their paths the insertion check
+counts up to 1.78 ns before the first gate; those paths end well before the
+latest sink. The chip top must budget the block at 2.87 ns as built, and
+any change to the tree is held to the 2.95 ns total.
 
 cfg_clk runs at 50 MHz, asynchronous to clk. Only the held request copy and
 the held read data cross, as qualified data behind two-flop synchronizers on

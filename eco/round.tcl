@@ -61,14 +61,21 @@ puts [format "cell area %.1f um2, macros %.1f um2, utilization cap %.2f%%" $cell
 # and stopped on a net whose guide reaches fewer pins than the net has (RSZ-0074), and buffer removal
 # crashed in its slew estimate (rsz::Resizer::stitchTrees). Hold takes a small margin, because every
 # hold buffer counts against the share of instances that the ECO may touch.
+# repair_design runs first, because without it the first size-up of repair_timing on the base's final
+# database crashed in the global router's callback (grt::GlobalRouter::addDirtyNet, signal 11)
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 2
+# hold is repaired only below 0.01 ns: the base holds +0.016 ns at the fast corner, and with a 0.05 ns
+# margin a round on run 08 added 8 hold buffers and its detailed routing then stopped at an SRAM pin
+# without an access point (DRT-1231)
+repair_timing -hold -hold_margin 0.01 -max_utilization $max_utilization -max_buffer_percent 2
 
 legalize_changes $snapshot
 
 # the changed nets lose their wires and are drawn again; the global route covers every net, as in the
 # base's route repair stage, because the incremental one stops on diodes that detailed routing added
 # (GRT-0703), and detailed routing then draws only the nets without wires
+write_db $out/eco_placed.odb
 destroy_changed_wires $snapshot
 routing_layers
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/eco_congestion.rpt

@@ -93,3 +93,13 @@ figures that the sign-off's record check compares, written by
      - 0 (router); drc check not finished
      - 1.35
      - 51.2%
+   * - :doc:`08-electrical-closure`
+     - f7aa952 (run 07's detailed route, repair and antenna stages of fd7856c)
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.081 / 0.0
+     - -0.230 / -1.5 (flow)
+     - met (+0.016)
+     - 0
+     - 0
+     - 1.36
+     - 51.2%

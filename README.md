@@ -18,17 +18,26 @@ The RTL is complete at full size and frozen at commit 7809d0a, with the
 outline fixed at RTL freeze (core 2,602.08 x 1,735.02 um, die 2,642.40 x
 1,780.38 um, specification, Floorplan). The changes after the freeze, each
 called for by a line of run 05's sign-off, are listed in the specification's
-change table and were made at commit 4b126ca. Run 07 built that RTL from
-synthesis to GDS on the frozen outline with the flow of commit a67461d, and
-`signoff run signoff/stap.toml --record` on it, with drc in a run of its own,
-ends in SIGNOFF FAIL (24 checks passed, drc not finished). rtl and slack
-failed only on run 05's pending rows, which this run made stale and which
-are now removed. Setup and hold are met in both modes at every corner, the
-port registers are within their skew limit and no clock net exceeds the
-fanout limit. Left open are 13 slew misses on the test_mode net to the
-clock gates, 3 capacitance misses on capture flops and the clock-pin slew
-of 4 registers, each in `signoff/pending` with its figure. The block is not
-signed off. Figures below come from run 07 unless a row says otherwise.
+change table and were made at commit 4b126ca.
+
+**The 136 MHz base is signed off.** Run 08 (RTL 4b126ca; synthesis to
+detailed route from run 07 with the flow of commit a67461d, whose scripts
+for those stages are unchanged; repair on the routed database, antenna stage,
+fill and GDS with the flow of commit fd7856c) ends in `SIGNOFF PASS stap: 30
+passed` from `signoff run signoff/stap.toml -j 8 --record` on commit f7aa952,
+drc included, and every own check passes on it (`make -k checks`). That
+database was not rebuilt from an empty build folder by `make signoff`, which
+takes about four hours.
+
+**The 142 MHz revision is not built.** Its timing ECO round sizes 14 cells
+and brings the estimated setup at 7.042 ns from -0.230 ns to +0.057 ns, but
+its detailed routing stops on an SRAM pin that the router finds without an
+access point (`DRT-1231`), in three tries. No routed database, views or
+sign-off of the revision exist, and release 1.0 is not declared.
+
+Figures below come from run 08 unless a row says otherwise.
+
+### 136 MHz base
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,22 +48,32 @@ signed off. Figures below come from run 07 unless a row says otherwise.
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
 | equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL every register matched, 733 of 32,622 compare points (partial products) rest on the check's random runs | `signoff` equiv, rtl |
 | cells | about 31,000 planned; the specification's size limit of 62,000 | 58,435 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.355 mm2 of standard cells after routing | `signoff` size |
-| utilization, cells and macros over the core | 53% | 51.20% after routing | `make check-utilization` |
+| utilization, cells and macros over the core | 53% | 51.21% after routing | `make check-utilization` |
 | setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.081 ns (func), met in shift | `signoff` slack |
-| hold, every corner and mode | WNS >= 0 | met (+0.044 ns, func, fast corner) | `signoff` slack |
-| setup at 142 MHz, flow's extracted report | reported | -0.230 ns on 12 endpoints (TNS -1.704 ns) | `make timing` |
-| clock insertion delay | at most 3.0 ns | 2.747 ns at most, slow corner | `make check-insertion` |
-| port register skew | within 0.5 ns of the mean | met at every corner | `signoff` clocks |
-| clock-pin slew, typical corner | at most 150 ps | 184.5 ps on 4 of 9,830 pins, over | `signoff` clocks |
-| slew, capacitance, fanout | Liberty's limits | 13 slew and 3 capacitance misses, fanout met | `signoff` electrical |
-| idle power | at most 15% of full load | 1.222 mW, 1.6% of 78.5 mW at full load | `make check-idle-power` |
-| static IR drop | at most 3% per rail | 0.20% (2.35 mV) on the worst rail, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
+| hold, every corner and mode | WNS >= 0 | +0.016 ns (fast corner) | `signoff` slack |
+| clock insertion delay | at most 3.0 ns | 2.871 ns at most, slow corner | `make check-insertion` |
+| port register skew | within 0.5 ns of the mean | 0.428 ns at the slow corner | `signoff` clocks |
+| clock-pin slew, typical corner | at most 150 ps | 114.6 ps | `signoff` clocks |
+| slew, capacitance, fanout | Liberty's limits | met (slew 0.511 of 0.595 ns, 280 of 300 fF, fanout 4 of 8) | `signoff` electrical |
+| antenna | no net over the rules | 0 nets | `signoff` antenna |
+| power, workload, typical corner | reported | 60.86 mW | `signoff` power |
+| idle power | at most 15% of full load | 1.223 mW, 1.6% of 78.44 mW at full load | `make check-idle-power` |
+| static IR drop | at most 3% per rail | 0.20% (2.37 mV) on VDD, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
 | scan shift through every chain | 8 chains pass | 8 of 8 (9,830 flops, longest 1,387) | `make check-scan` |
 | no unknown control output after reset | none | 0 unknowns | `make check-four-state` |
 | TopMetal2 shapes | none | 0 shapes | `make check-topmetal2` |
 | die area | at most 4.705 mm2 | 4.704 mm2 | `signoff` goals |
-| DRC, LVS | clean | LVS clean (11 of 11); the drc check on this GDS did not finish in the run (run 05's GDS passed it) | `signoff` drc, lvs |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; rtl and slack on stale pending rows only; clocks and electrical open; drc not finished | run 07 |
+| DRC, LVS | clean | clean (862 DRC rules; LVS 11 of 11) | `signoff` drc, lvs |
+| hand-off views | built, committed ones match | LEF and three Liberty models in `views/base`, equal to the built ones | `signoff` rebuilt |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | run 08 |
+
+### 142 MHz revision
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at 7.042 ns, slow corner | WNS >= 0 | -0.230 ns on 13 endpoints (TNS -1.453 ns) on the base before the ECO; +0.057 ns estimated after the round's sizing, not routed | `make timing` on run 08; round log |
+| change budget | 5% of instances, 2% of cell area | 15 instances touched, not routed | round log |
+| routed database, views, sign-off | SIGNOFF PASS | not reached: detailed routing stops with DRT-1231 | ECO round on run 08 |
 
 This block has one level, so flat timing across a hierarchy does not apply.
 
@@ -65,37 +84,32 @@ vectors (`model/`, `tests/cases/`), the full RTL (`rtl/`, frozen, with the
 listed changes), the self-checking testbench (`tb/`), constraints for the
 func and shift modes (`constraints/`), the flow from synthesis to GDS
 (`flow/`) with scan replacement and stitching, a scripted clock trunk,
-antenna repair and a repair stage on the routed database, the flow's own
-timing in one session a mode and corner (within 0 ps of the sign-off on
-run 05's database), the project's own checks (`scripts/`, `checks.mk`) and
-`make signoff`.
+antenna repair, a repair stage and an antenna stage on the routed database,
+the flow's own timing in one session a mode and corner, the project's own
+checks (`scripts/`, `checks.mk`), the base's hand-off views (`views/base`,
+`make views`), the integration notes and the base's sign-off (run 08).
 
-Open, each with its figure in `signoff/pending` where the sign-off judges it:
+Open:
 
-- Slew on the test_mode net to the clock gates' SCE pins (13 pins, worst
-  2.78 ns against 2.507 ns). The repair on the routed database keeps the
-  constraints' case analysis on test_mode and so leaves that net alone,
-  though detailed routing added diodes to it.
-- Capacitance on 3 capture flops (worst 357 fF against 300 fF).
-- Clock-pin slew at the typical corner on 4 of the chirp buffer's new read
-  address registers (184.5 ps against 150 ps).
-- The drc check of run 07's GDS did not finish with the rest of the run, so
-  DRC is not judged for this database. The drc check does not check
-  density.
-- The 142 MHz ECO rounds, the committed hand-off views and release 1.0 are
-  not done. The scripts for them (`eco/`, `eco.mk`, `views.mk`,
-  `signoff/stap_eco.toml`, `scripts/eco_budget.py`) were tried on run 05's
-  database only.
-- The chirp group's root gate enable still crosses the core. Registering it
-  beside the gate is prepared but not part of this RTL.
-- The specification's insertion budget by level is not derived again for
-  the tree of run 07, whose port branches and split levels move delay
-  between levels; the total stays within 3.0 ns.
+- The 142 MHz revision: the ECO round (`eco/round.tcl`) stops in detailed
+  routing with `[ERROR DRT-1231] Pin
+  chirp_buffer.g_bank\[0\].memory.memory/B_BM[5] does not have access point`
+  (twice; the first repair try of run 08 stopped the same way on A_DIN[1] of
+  that SRAM). Routing that SRAM's nets afresh instead ended in
+  `DRT-0206 checkConnectivity error`, and routing without pin access
+  crashed. Its views, its sign-off (`signoff/stap_eco.toml`) and release 1.0
+  wait on it.
+- `make signoff` has not been run from an empty build folder; run 08 reuses
+  run 07's stages up to detailed routing.
+- The chirp group's root gate enable still crosses the core (setup +0.081 ns
+  at 136 MHz is on this path). Registering it beside the gate is prepared
+  but not part of this RTL.
 - Two mutants survive (a read-select qualifier in the R store and the weight
   group's clock-gate enable held open); both change only idle toggling, as
   `doc/verification.rst` explains.
+- The router's DRT-1231 on the chirp buffer's first SRAM has no known cause,
+  and can recur on any reroute near its pins.
 
-## Using it
 ## Using it
 
 The project needs the `signoff` command installed on the machine, which is
@@ -119,9 +133,16 @@ database. Other targets: `make flow` (to detailed placement), `make gds`
 (the flow's slack in one session a mode and corner), `make -k checks`
 (the project's own checks on `build/flow/6_final.odb`), `make ir-sources`
 (the IR-drop feed points, `signoff/stap.sources.toml`), `make image`, and
-`python3 model/gen_cases.py` (regenerates `tests/cases`). `make signoff`
-builds to GDS, then runs `signoff run signoff/stap.toml --record` beside
-every own check and prints one line for each.
+`python3 model/gen_cases.py` (regenerates `tests/cases`). `make views`
+writes the base's hand-off views to `build/flow/views` and
+`make commit-views` copies the LEF and Liberty models into `views/base`;
+`make views-eco` and `make commit-views-eco` do the same for the revision.
+`make eco` runs the timing ECO round on the base's final database
+(`build/eco/round1`) with its timing and change budget
+(`scripts/eco_budget.py`). `make signoff` builds the base to GDS and its
+views, runs the ECO round and its views, runs `signoff run --record` on
+`signoff/stap.toml` and `signoff/stap_eco.toml`, the own checks on both
+final databases and the change budget, and prints one line for each.
 
 ## Layout of the repository
 
@@ -137,3 +158,5 @@ every own check and prints one line for each.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table and records |
+| `views/` | the LEF abstract and timing models of each revision |
+| `eco/` | timing ECO round script |
