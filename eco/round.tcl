@@ -65,9 +65,8 @@ puts [format "cell area %.1f um2, macros %.1f um2, utilization cap %.2f%%" $cell
 # database crashed in the global router's callback (grt::GlobalRouter::addDirtyNet, signal 11)
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
-# hold is repaired only below 0.01 ns: the base holds +0.016 ns at the fast corner, and with a 0.05 ns
-# margin a round on run 08 added 8 hold buffers and its detailed routing then stopped at an SRAM pin
-# without an access point (DRT-1231)
+# hold is repaired only below 0.01 ns, since the base holds +0.016 ns at the fast corner and every
+# hold buffer counts against the budget (a 0.05 ns margin added 8 on run 08)
 repair_timing -hold -hold_margin 0.01 -max_utilization $max_utilization -max_buffer_percent 2
 
 legalize_changes $snapshot

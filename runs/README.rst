@@ -103,3 +103,13 @@ figures that the sign-off's record check compares, written by
      - 0
      - 1.36
      - 51.2%
+   * - :doc:`09-eco-round-1`
+     - e2940cf (ECO round on run 08)
+     - sizing; routing stopped (DRT-1231)
+     -
+     - +0.057 (estimate, not routed)
+     - not routed
+     -
+     - not routed
+     - 1.36
+     - 51.2%

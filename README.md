@@ -32,7 +32,7 @@ takes about four hours.
 **The 142 MHz revision is not built.** Its timing ECO round sizes 14 cells
 and brings the estimated setup at 7.042 ns from -0.230 ns to +0.057 ns, but
 its detailed routing stops on an SRAM pin that the router finds without an
-access point (`DRT-1231`), in three tries. No routed database, views or
+access point (`DRT-1231`), in every try (run 09). No routed database, views or
 sign-off of the revision exist, and release 1.0 is not declared.
 
 Figures below come from run 08 unless a row says otherwise.
@@ -91,13 +91,15 @@ checks (`scripts/`, `checks.mk`), the base's hand-off views (`views/base`,
 
 Open:
 
-- The 142 MHz revision: the ECO round (`eco/round.tcl`) stops in detailed
-  routing with `[ERROR DRT-1231] Pin
-  chirp_buffer.g_bank\[0\].memory.memory/B_BM[5] does not have access point`
-  (twice; the first repair try of run 08 stopped the same way on A_DIN[1] of
-  that SRAM). Routing that SRAM's nets afresh instead ended in
-  `DRT-0206 checkConnectivity error`, and routing without pin access
-  crashed. Its views, its sign-off (`signoff/stap_eco.toml`) and release 1.0
+- The 142 MHz revision (run 09): the ECO round (`eco/round.tcl`) stops in
+  detailed routing with `[ERROR DRT-1231] Pin
+  chirp_buffer.g_bank\[0\].memory.memory/B_BM[5] does not have access point`,
+  with and without hold buffers and at 6, 7 and 8 threads (the first repair
+  try of run 08 stopped the same way on A_DIN[1] of that SRAM). Routing that
+  SRAM's nets afresh ended in `DRT-0206 checkConnectivity error`, and routing
+  without pin access aborted. The round's sizing also crashes in the global
+  router's callback unless repair_design has first buffered one write-data
+  net. Its views, its sign-off (`signoff/stap_eco.toml`) and release 1.0
   wait on it.
 - `make signoff` has not been run from an empty build folder; run 08 reuses
   run 07's stages up to detailed routing.
