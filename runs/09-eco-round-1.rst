@@ -43,6 +43,9 @@ What failed
      - the same DRT-1231, after 305 and 35 violations
    * - the same placed database at 7 and at 8 threads
      - the same DRT-1231
+   * - the repair_design buffer moved beside its driver, 142 um west of
+       that SRAM, 8 threads
+     - the same DRT-1231, after 300 and 37 violations
    * - the 147 nets at that SRAM's pins routed afresh
      - ``[ERROR DRT-0206] checkConnectivity error``
    * - ``detailed_route -no_pin_access``
@@ -59,7 +62,9 @@ Not done
 --------
 
 The round's routing, fill, extraction, GDS, timing at both corners, views,
-change list and sign-off were not reached. A next try should keep every
-change of the round away from the south edge of ``chirp_buffer.g_bank[0]``
-(the repair_design buffer sits 48 um below it) and find the net behind the
-sizing crash.
+change list and sign-off were not reached. Moving the one new buffer away
+from that SRAM did not help, so the router stops there whatever the round
+changes nearby. A next try has to find why the router loses that pin's
+access points on a routed database (for example by routing that SRAM's
+south-edge nets on their own in a small test) before the round can be
+routed.

@@ -94,7 +94,8 @@ Open:
 - The 142 MHz revision (run 09): the ECO round (`eco/round.tcl`) stops in
   detailed routing with `[ERROR DRT-1231] Pin
   chirp_buffer.g_bank\[0\].memory.memory/B_BM[5] does not have access point`,
-  with and without hold buffers and at 6, 7 and 8 threads (the first repair
+  with and without hold buffers, with its one new buffer moved away from
+  that SRAM, and at 6, 7 and 8 threads (the first repair
   try of run 08 stopped the same way on A_DIN[1] of that SRAM). Routing that
   SRAM's nets afresh ended in `DRT-0206 checkConnectivity error`, and routing
   without pin access aborted. The round's sizing also crashes in the global
