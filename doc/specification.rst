@@ -503,16 +503,31 @@ clk enters at the middle of the south edge. Root clock gates (``stap_clock_gate`
 around sg13g2_slgcp_1) sit next to the pin and switch the clock of four
 groups: the chirp buffer and cancel path, the RLS array, the weight unit and
 the register file. An activity controller on the ungated clock, together with
-the input front end and the synchronizers, opens a group's gate from a
-registered transfer one cycle before the group needs its first edge, and
-closes it when the group is idle. With no chirp only the trunk up to the root
-gates and that small controller toggle, which is how standard-cell idle power
-stays within 15% of full load. Enables inside a unit are mapped to leaf clock
-gates at synthesis, except on the macros' clock pins and their capture flops.
+the input front end and the synchronizers, opens a group's gate one cycle
+before the group needs its first edge, and closes it when the group is idle.
+With no chirp only the trunk up to the root gates and that small controller
+toggle, which is how standard-cell idle power stays within 15% of full load.
+Enables inside a unit are mapped to leaf clock gates at synthesis, except on
+the macros' clock pins and their capture flops.
+
+Each root gate takes its enable from a register of its own on the ungated
+clock (``chirp_open``, ``array_open``, ``weight_open``, ``register_open``),
+which the floorplan places in the row of the gates beside the clk pin. The
+register loads the OR of the next values of the activity flags that the
+table below names for its group, which each unit gives beside the flag
+itself. It is therefore high in exactly the cycles in which one of those
+flags is high. A flag on a gated clock changes only while its gate is open.
+While the gate is closed that flag and every flag that sets it are low, so
+its next value is low as well and matches the held flag. The gate's enable
+pin sees the register and the reset alone, and the paths from the units end
+on the register.
 
 A root gate is open in the cycles that the table gives and closed in all
 others. Every root gate is also open while the clk domain is in reset and
-while test_mode is 1.
+while test_mode is 1. The reset enters after the enable register, because a
+registered reset term would keep every gate open for one cycle after the
+reset ends, and the synchronizer gives no earlier copy of its output that is
+safe to use.
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +559,9 @@ while test_mode is 1.
 No port shows the state of a gate. A group must give the same outputs with its
 gate held open as with the gate closed in the cycles outside the table, so a
 gate that opens too often raises only the idle power. The top level therefore
-asserts, in every cycle out of reset, that each gate's enable is high only in
-the cycles of the table, and the testbench fails on such an assertion.
+asserts, in every cycle out of reset, that each enable register is high in
+exactly the cycles of the table, and the testbench fails on such an
+assertion.
 
 The insertion delay from the clk pin to any register or macro clock pin is at
 most 3.0 ns at the slow corner, so that the chip top can balance the block
@@ -767,6 +783,16 @@ or a failing test, and names it. The changes since the freeze are these.
        bit of the word, so the RTL kept capture registers that synthesis
        removes (``train_buffer.g_half[0].captured[0]``), and they had no
        partner.
+   * - ``stap_top`` and the units that drive the root gate enables
+     - Each root gate's enable is a register on the ungated clock
+       (``chirp_open``, ``array_open``, ``weight_open``, ``register_open``)
+       that loads the next values of the group's activity flags
+       (``active_next``, ``busy_next`` and the like, exported by each unit),
+       and the floorplan places it beside the gates. The reset is ORed in
+       after the register. The gates open in the same cycles as before.
+     - Routed run 04: the worst path ended on ``chirp_gate.gate/GATE``
+       (``setup/func/slow: -1.2093 ns, cancel.stage_valid[2]_reg/Q to
+       chirp_gate.gate/GATE``), the root gate's enable crossing the core.
    * - synthesis
      - Flip-flops are kept out of word-size reduction and, as single bits,
        out of merging, and state machines keep their RTL encoding. The RTL

@@ -211,5 +211,60 @@ foreach box $row_boxes {
     incr row_index
 }
 
+# enable registers of the root gates in the row of the gates beside the clk pin, two on each side of
+# the span where the clock tree script holds the four gates at a 12 um pitch
+# a root gate is a clock gate on the clk net that clocks a macro or another gate, and its register is
+# the flop that drives nothing but the one cell in front of its GATE pin
+proc is_clock_gate {inst} { return [expr {[$inst findITerm GCLK] ne "NULL"}] }
+proc loads_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    return [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+}
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return "NULL" }
+    return [[$net getFirstOutput] getInst]
+}
+proc output_loads {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { lappend found {*}[loads_of $iterm] } }
+    return $found
+}
+set open_flops {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![is_clock_gate $gate] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set clocked [lmap load [loads_of [$gate findITerm GCLK]] { $load getInst }]
+    if {![llength [lmap inst $clocked { expr {[[$inst getMaster] isBlock] || [is_clock_gate $inst] ? $inst : [continue]} }]]} continue
+    set front [driver_of [$gate findITerm GATE]]
+    if {$front eq "NULL"} { error "root gate [$gate getName] has no enable driver" }
+    set flops [expr {[is_flop $front] ? [list $front] : {}}]
+    if {![llength $flops]} {
+        foreach pin [$front getITerms] {
+            if {![$pin isInputSignal]} continue
+            set source [driver_of $pin]
+            if {$source eq "NULL" || ![is_flop $source]} continue
+            if {[lsort -unique [lmap load [output_loads $source] { $load getInst }]] eq [list $front]} { lappend flops $source }
+        }
+    }
+    if {[llength $flops] != 1} { error "root gate [$gate getName]: [llength $flops] enable registers, expected 1" }
+    lappend open_flops [lindex $flops 0]
+}
+if {[llength $open_flops] != 4} { error "[llength $open_flops] root gate enable registers, expected 4" }
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+set gate_row_y [expr {round(($core_y0 + $row_height) * $dbu)}]
+set offsets {-64.0 -44.0 24.0 44.0}
+foreach flop [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $open_flops] offset $offsets {
+    set x [expr {round(round(($clock_x + $offset - $core_x0) / $site_width) * $site_width * $dbu + $core_x0 * $dbu)}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $gate_row_y} { $flop setOrient [$row getOrient] }
+    }
+    $flop setLocation $x $gate_row_y
+    $flop setPlacementStatus FIRM
+    puts "root gate enable register [$flop getName] at [format %.2f [expr {$x / double($dbu)}]] um"
+}
+
 save_stage 2_1_floorplan
 report_stage 2_1_floorplan

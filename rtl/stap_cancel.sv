@@ -2,6 +2,7 @@ module stap_cancel (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         snapshot_valid,
+  input  logic         snapshot_valid_next,
   input  logic         snapshot_first,
   input  logic [8:0]   snapshot_bin,
   input  logic [1:0]   snapshot_chan,
@@ -13,7 +14,8 @@ module stap_cancel (
   output logic [31:0]  out_data,
   output logic [8:0]   out_bin,
   output logic         out_last,
-  output logic         active
+  output logic         active,
+  output logic         active_next
 );
 
   // the reference enters as a product with -1.0, so every slot is a multiply
@@ -251,5 +253,10 @@ module stap_cancel (
   assign out_last = fifo[read_pointer][41];
 
   assign active = snapshot_valid | second_slot | operand_valid | (|stage_valid) | result_valid | out_valid;
+
+  // the next value of each flag in active, where result_valid follows stage_valid[3]
+  // out_ready arrives late in the cycle, so it only selects between the FIFO's outcomes with and without a pop
+  assign active_next = snapshot_valid_next | snapshot_valid | second_slot | operand_valid | (|stage_valid[3:0])
+                     | (out_ready ? (push | (fifo_count > 3'd1)) : (push | out_valid));
 
 endmodule

@@ -11,6 +11,7 @@ module stap_cfg_port (
   input  logic        rst_n,
   input  logic        hold,
   output logic        pending,
+  output logic        pending_next,
   output logic        execute,
   output logic        access_we,
   output logic [7:0]  access_address,
@@ -127,6 +128,7 @@ module stap_cfg_port (
 
   // an access that meets a chirp start waits one cycle, so the chirp copies the registers from before it
   assign pending = loaded;
+  assign pending_next = take | (loaded & !execute);
   assign execute = loaded & !hold;
 
   always_ff @(posedge clk or negedge rst_n) begin

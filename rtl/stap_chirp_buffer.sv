@@ -7,7 +7,8 @@ module stap_chirp_buffer (
   input  logic [1:0]   sample_chan,
   input  logic [31:0]  sample_address_rows,
   output logic [127:0] previous_rows,
-  output logic         active
+  output logic         active,
+  output logic         active_next
 );
 
   logic [2:0]  read_bank;
@@ -87,5 +88,6 @@ module stap_chirp_buffer (
   end
 
   assign active = write_valid;
+  assign active_next = sample_valid;
 
 endmodule

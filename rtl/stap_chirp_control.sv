@@ -21,10 +21,13 @@ module stap_chirp_control
   output logic [2:0]   scale_copy,
   output logic [15:0]  diag_load_copy,
   output logic         frame_start,
+  output logic         frame_start_next,
   output logic         set_start,
+  output logic         set_start_next,
   output logic [6:0]   set_count,
   output logic         set_half,
   output logic         swap,
+  output logic         swap_next,
   output logic         sample_first,
   output logic         sample_present,
   output logic         sample_train,
@@ -32,7 +35,9 @@ module stap_chirp_control
   output logic         sample_half,
   output logic         tag_error_event,
   output logic         train_overflow_event,
+  output logic         train_overflow_event_next,
   output logic         late_event,
+  output logic         late_event_next,
   output logic [15:0]  chirp_count
 );
 
@@ -110,6 +115,12 @@ module stap_chirp_control
   end
 
   // chirp start pulses
+  assign frame_start_next = chirp_start & frame_armed;
+  assign set_start_next = chirp_start & !frame_armed & last_complete & sample_present & (marked_count != 7'd0) & !array_busy;
+  assign swap_next = chirp_start & !frame_armed & last_complete;
+  assign train_overflow_event_next = marked & present_now & !below_limit;
+  assign late_event_next = chirp_start & (array_busy | weight_busy);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_first <= 1'b0;
@@ -121,12 +132,12 @@ module stap_chirp_control
       late_event <= 1'b0;
     end else begin
       sample_first <= chirp_start;
-      frame_start <= chirp_start & frame_armed;
-      set_start <= chirp_start & !frame_armed & last_complete & sample_present & (marked_count != 7'd0) & !array_busy;
-      swap <= chirp_start & !frame_armed & last_complete;
+      frame_start <= frame_start_next;
+      set_start <= set_start_next;
+      swap <= swap_next;
       tag_error_event <= tag_error;
-      train_overflow_event <= marked & present_now & !below_limit;
-      late_event <= chirp_start & (array_busy | weight_busy);
+      train_overflow_event <= train_overflow_event_next;
+      late_event <= late_event_next;
     end
   end
 

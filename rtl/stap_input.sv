@@ -14,6 +14,7 @@ module stap_input (
   output logic        tag_error,
   output logic [8:0]  expected_bin,
   output logic        sample_valid,
+  output logic        sample_valid_next,
   output logic [31:0] sample_data,
   output logic [8:0]  sample_bin,
   output logic [1:0]  sample_chan,
@@ -118,6 +119,8 @@ module stap_input (
   end
 
   // accepted sample
+  assign sample_valid_next = accept;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;

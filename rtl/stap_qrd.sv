@@ -14,12 +14,15 @@ module stap_qrd
   input  logic [2:0]  scale,
 
   output logic        train_read,
+  output logic        train_read_next,
   output logic        train_half,
   output logic [7:0]  train_address,
   input  logic [63:0] train_data,
 
   output logic        busy,
+  output logic        busy_next,
   output logic        set_done,
+  output logic        set_done_next,
 
   input  logic [2:0]  rs_row,
   input  logic [2:0]  rs_column,
@@ -112,6 +115,7 @@ module stap_qrd
     .boundary_kind   (slot_kind),
     .boundary_row    (slot_row),
     .train_read      (train_read),
+    .train_read_next (train_read_next),
     .train_address   (train_address)
   );
 
@@ -320,6 +324,9 @@ module stap_qrd
 
   // busy from the set or reload start until its last write, a reload until the boundary drains
   logic reloading;
+
+  assign busy_next = frame_start || set_start || (busy && !set_done && !(reloading && boundary_idle));
+  assign set_done_next = !frame_start && write_final;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

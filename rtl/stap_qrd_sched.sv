@@ -17,6 +17,7 @@ module stap_qrd_sched
   output logic [2:0] boundary_row,
 
   output logic       train_read,
+  output logic       train_read_next,
   output logic [7:0] train_address
 );
 
@@ -159,6 +160,7 @@ module stap_qrd_sched
   end
 
   // delay lines up to issue
+  logic       train_read_request;
   logic       rotation_valid_d   [ROTATION_DELAY];
   logic [2:0] rotation_row_d     [ROTATION_DELAY];
   logic [2:0] rotation_column_d  [ROTATION_DELAY];
@@ -194,10 +196,12 @@ module stap_qrd_sched
       for (int k = 1; k < BOUNDARY_DELAY; k++)
         boundary_valid_d[k] <= boundary_valid_d[k-1];
       boundary_valid      <= boundary_valid_d[BOUNDARY_DELAY-1];
-      train_read          <= (update_event && slot_event_row == 3'd0)
-                             || (rotation_valid_d[1] && rotation_row_d[1] == 3'd0);
+      train_read          <= train_read_request;
     end
   end
+
+  assign train_read_request = (update_event && slot_event_row == 3'd0) || (rotation_valid_d[1] && rotation_row_d[1] == 3'd0);
+  assign train_read_next = !abort && train_read_request;
 
   always_ff @(posedge clk) begin
     rotation_row_d[0]      <= rotation_event_row;

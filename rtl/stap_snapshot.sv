@@ -12,6 +12,7 @@ module stap_snapshot (
   input  logic         sample_half,
   input  logic [127:0] previous_rows,
   output logic         snapshot_valid,
+  output logic         snapshot_valid_next,
   output logic         snapshot_first,
   output logic [8:0]   snapshot_bin,
   output logic [1:0]   snapshot_chan,
@@ -21,7 +22,8 @@ module stap_snapshot (
   output logic         train_half,
   output logic [7:0]   train_address,
   output logic [63:0]  train_word,
-  output logic         active
+  output logic         active,
+  output logic         active_next
 );
 
   logic [2:0]  valid_delay;
@@ -109,6 +111,9 @@ module stap_snapshot (
   assign train_address = {snapshot_index, snapshot_chan};
   assign train_word = {snapshot_current, snapshot_previous};
 
+  assign snapshot_valid_next = valid_delay[2];
+
   assign active = |valid_delay;
+  assign active_next = |{valid_delay[1:0], sample_valid};
 
 endmodule

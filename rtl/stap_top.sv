@@ -35,6 +35,14 @@ module stap_top (
   logic         array_enable;
   logic         weight_enable;
   logic         register_enable;
+  logic         chirp_open_next;
+  logic         array_open_next;
+  logic         weight_open_next;
+  logic         register_open_next;
+  logic         chirp_open;
+  logic         array_open;
+  logic         weight_open;
+  logic         register_open;
 
   logic         execute;
   logic         access_we;
@@ -49,6 +57,7 @@ module stap_top (
   logic [511:0] train_mask;
   logic [511:0] train_mask_copy;
   logic         access_pending;
+  logic         access_pending_next;
 
   logic         output_pop;
   logic         chirp_start;
@@ -57,6 +66,7 @@ module stap_top (
   logic         tag_error;
   logic [8:0]   expected_bin;
   logic         sample_valid;
+  logic         sample_valid_next;
   logic [31:0]  sample_data;
   logic [8:0]   sample_bin;
   logic [1:0]   sample_chan;
@@ -72,18 +82,25 @@ module stap_top (
   logic [2:0]   scale_copy;
   logic [15:0]  diag_load_copy;
   logic         frame_start;
+  logic         frame_start_next;
   logic         set_start;
+  logic         set_start_next;
   logic [6:0]   set_count;
   logic         set_half;
   logic         swap;
+  logic         swap_next;
   logic         tag_error_event;
   logic         train_overflow_event;
+  logic         train_overflow_event_next;
   logic         late_event;
+  logic         late_event_next;
   logic [15:0]  chirp_count;
 
   logic [127:0] previous_rows;
   logic         chirp_buffer_active;
+  logic         chirp_buffer_active_next;
   logic         snapshot_valid;
+  logic         snapshot_valid_next;
   logic         snapshot_first;
   logic [8:0]   snapshot_bin;
   logic [1:0]   snapshot_chan;
@@ -94,15 +111,21 @@ module stap_top (
   logic [7:0]   train_write_address;
   logic [63:0]  train_word;
   logic         snapshot_active;
+  logic         snapshot_active_next;
   logic         train_buffer_active;
+  logic         train_buffer_active_next;
   logic         cancel_active;
+  logic         cancel_active_next;
 
   logic         train_read;
+  logic         train_read_next;
   logic         train_half;
   logic [7:0]   train_address;
   logic [63:0]  train_data;
   logic         array_busy;
+  logic         array_busy_next;
   logic         set_done;
+  logic         set_done_next;
   logic [2:0]   rs_row;
   logic [2:0]   rs_column;
   logic [31:0]  rs_data;
@@ -110,6 +133,7 @@ module stap_top (
   logic [3:0]   rs_recip_exponent;
   logic         rs_recip_zero;
   logic         weight_busy;
+  logic         weight_busy_next;
   logic         pending_valid;
   logic [223:0] weights;
 
@@ -133,20 +157,44 @@ module stap_top (
 
   // activity controller
   // every enable is a register output, set one cycle before the group's first edge
-  // the gates also open while the synchronized reset is asserted, so each group is cleared by
-  // clock edges as well, even in a simulation that starts with the reset already low
-  assign chirp_enable = !clk_rst_n | sample_valid | chirp_buffer_active | snapshot_active | train_buffer_active | cancel_active | array_busy | train_read;
-  assign array_enable = !clk_rst_n | frame_start | set_start | array_busy | set_done | weight_busy;
-  assign weight_enable = !clk_rst_n | frame_start | swap | array_busy | set_done | weight_busy;
-  assign register_enable = !clk_rst_n | access_pending | sample_first | tag_error_event | train_overflow_event | late_event;
+  // Each open register takes the next values of the flags that its gate follows, so it is high in the
+  // cycles in which those flags are. A flag on a gated clock holds while its gate is closed, and then
+  // its next value is already low.
+  assign chirp_open_next = sample_valid_next | chirp_buffer_active_next | snapshot_active_next | train_buffer_active_next | cancel_active_next | array_busy_next | train_read_next;
+  assign array_open_next = frame_start_next | set_start_next | array_busy_next | set_done_next | weight_busy_next;
+  assign weight_open_next = frame_start_next | swap_next | array_busy_next | set_done_next | weight_busy_next;
+  // chirp_start and tag_error are the next values of sample_first and tag_error_event
+  assign register_open_next = access_pending_next | chirp_start | tag_error | train_overflow_event_next | late_event_next;
 
-  // each root gate opens only in the cycles that the specification's gate table gives
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      chirp_open <= 1'b0;
+      array_open <= 1'b0;
+      weight_open <= 1'b0;
+      register_open <= 1'b0;
+    end else begin
+      chirp_open <= chirp_open_next;
+      array_open <= array_open_next;
+      weight_open <= weight_open_next;
+      register_open <= register_open_next;
+    end
+  end
+
+  // The gates also open while the synchronized reset is asserted, so each group is cleared by clock
+  // edges as well, even in a simulation that starts with the reset already low. The reset stays out of
+  // the open registers, which would otherwise hold every gate open for one cycle after its release.
+  assign chirp_enable = chirp_open | !clk_rst_n;
+  assign array_enable = array_open | !clk_rst_n;
+  assign weight_enable = weight_open | !clk_rst_n;
+  assign register_enable = register_open | !clk_rst_n;
+
+  // each root gate opens in exactly the cycles that the specification's gate table gives
   always_ff @(posedge clk) begin
     if (clk_rst_n) begin
-      assert (!chirp_enable || sample_valid || chirp_buffer_active || snapshot_active || train_buffer_active || cancel_active || array_busy || train_read);
-      assert (!array_enable || frame_start || set_start || array_busy || set_done || weight_busy);
-      assert (!weight_enable || frame_start || swap || array_busy || set_done || weight_busy);
-      assert (!register_enable || access_pending || sample_first || tag_error_event || train_overflow_event || late_event);
+      assert (chirp_open == (sample_valid | chirp_buffer_active | snapshot_active | train_buffer_active | cancel_active | array_busy | train_read));
+      assert (array_open == (frame_start | set_start | array_busy | set_done | weight_busy));
+      assert (weight_open == (frame_start | swap | array_busy | set_done | weight_busy));
+      assert (register_open == (access_pending | sample_first | tag_error_event | train_overflow_event | late_event));
     end
   end
 
@@ -193,6 +241,7 @@ module stap_top (
     .rst_n(clk_rst_n),
     .hold(chirp_start),
     .pending(access_pending),
+    .pending_next(access_pending_next),
     .execute(execute),
     .access_we(access_we),
     .access_address(access_address),
@@ -245,6 +294,7 @@ module stap_top (
     .tag_error(tag_error),
     .expected_bin(expected_bin),
     .sample_valid(sample_valid),
+    .sample_valid_next(sample_valid_next),
     .sample_data(sample_data),
     .sample_bin(sample_bin),
     .sample_chan(sample_chan),
@@ -272,10 +322,13 @@ module stap_top (
     .scale_copy(scale_copy),
     .diag_load_copy(diag_load_copy),
     .frame_start(frame_start),
+    .frame_start_next(frame_start_next),
     .set_start(set_start),
+    .set_start_next(set_start_next),
     .set_count(set_count),
     .set_half(set_half),
     .swap(swap),
+    .swap_next(swap_next),
     .sample_first(sample_first),
     .sample_present(sample_present),
     .sample_train(sample_train),
@@ -283,7 +336,9 @@ module stap_top (
     .sample_half(sample_half),
     .tag_error_event(tag_error_event),
     .train_overflow_event(train_overflow_event),
+    .train_overflow_event_next(train_overflow_event_next),
     .late_event(late_event),
+    .late_event_next(late_event_next),
     .chirp_count(chirp_count)
   );
 
@@ -297,7 +352,8 @@ module stap_top (
     .sample_chan(sample_chan),
     .sample_address_rows(sample_address_rows),
     .previous_rows(previous_rows),
-    .active(chirp_buffer_active)
+    .active(chirp_buffer_active),
+    .active_next(chirp_buffer_active_next)
   );
 
   stap_snapshot snapshot (
@@ -314,6 +370,7 @@ module stap_top (
     .sample_half(sample_half),
     .previous_rows(previous_rows),
     .snapshot_valid(snapshot_valid),
+    .snapshot_valid_next(snapshot_valid_next),
     .snapshot_first(snapshot_first),
     .snapshot_bin(snapshot_bin),
     .snapshot_chan(snapshot_chan),
@@ -323,7 +380,8 @@ module stap_top (
     .train_half(train_write_half),
     .train_address(train_write_address),
     .train_word(train_word),
-    .active(snapshot_active)
+    .active(snapshot_active),
+    .active_next(snapshot_active_next)
   );
 
   stap_train_buffer train_buffer (
@@ -337,13 +395,15 @@ module stap_top (
     .read_half(train_half),
     .read_address(train_address),
     .read_data(train_data),
-    .active(train_buffer_active)
+    .active(train_buffer_active),
+    .active_next(train_buffer_active_next)
   );
 
   stap_cancel cancel (
     .clk(chirp_clk),
     .rst_n(clk_rst_n),
     .snapshot_valid(snapshot_valid),
+    .snapshot_valid_next(snapshot_valid_next),
     .snapshot_first(snapshot_first),
     .snapshot_bin(snapshot_bin),
     .snapshot_chan(snapshot_chan),
@@ -355,7 +415,8 @@ module stap_top (
     .out_data(out_data),
     .out_bin(out_bin),
     .out_last(out_last),
-    .active(cancel_active)
+    .active(cancel_active),
+    .active_next(cancel_active_next)
   );
 
   // rls array and weight unit
@@ -370,11 +431,14 @@ module stap_top (
     .forget(forget_copy),
     .scale(scale_copy),
     .train_read(train_read),
+    .train_read_next(train_read_next),
     .train_half(train_half),
     .train_address(train_address),
     .train_data(train_data),
     .busy(array_busy),
+    .busy_next(array_busy_next),
     .set_done(set_done),
+    .set_done_next(set_done_next),
     .rs_row(rs_row),
     .rs_column(rs_column),
     .rs_data(rs_data),
@@ -396,6 +460,7 @@ module stap_top (
     .rs_recip_zero(rs_recip_zero),
     .swap(swap),
     .busy(weight_busy),
+    .busy_next(weight_busy_next),
     .pending_valid(pending_valid),
     .weights(weights)
   );

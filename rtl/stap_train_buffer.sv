@@ -9,7 +9,8 @@ module stap_train_buffer (
   input  logic        read_half,
   input  logic [7:0]  read_address,
   output logic [63:0] read_data,
-  output logic        active
+  output logic        active,
+  output logic        active_next
 );
 
   logic        write_valid;
@@ -73,5 +74,6 @@ module stap_train_buffer (
   end
 
   assign active = write_valid;
+  assign active_next = write_enable;
 
 endmodule

@@ -16,6 +16,7 @@ module stap_weights
 
   input  logic         swap,
   output logic         busy,
+  output logic         busy_next,
   output logic         pending_valid,
   output logic [223:0] weights
 );
@@ -322,6 +323,8 @@ module stap_weights
       end
     end
   end
+
+  assign busy_next = !frame_start && (solve_start || busy) && !(weight_write && weight_row == 3'd0);
 
   always_comb begin
     for (int k = 0; k < ROWS; k++)
