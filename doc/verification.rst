@@ -265,32 +265,64 @@ netlist and on the final netlist written from the routed database, from
 three random start states and from all ones (gatesim, 24 of 24), and
 coverage on RTL reached 99.9% of lines and 99.5% of branches.
 
-The mutants check caught 28 of the 30 mutants drawn over all modules and 20
-of the 20 drawn in control logic. Both survivors change nothing at the ports,
-so no test of the testbench can catch them. One holds the read-valid
-qualifier of one element's registered read select in the R store at 1. The
-rotator takes the R store's read data only in the pipeline stage of a valid
-issue, and the select for that stage is always decoded with the qualifier
-high, so the selects that the survivor adds for invalid issues are never
-used. The other holds the weight group's clock gate open. In the cycles in
-which the clock gating table of :doc:`specification` (Clocks, gating and
-reset) closes that gate, the weight unit is idle. Its state machine is back
-in its idle state before STATUS.WEIGHT_BUSY falls, and its other registers
-have an enable that is then low or are read only under a valid bit that is
-then clear. Only the idle power changes, and no port shows it. With each
-survivor built into a second copy of the design beside the original, all
-twelve runs at seeds 1 to 3 gave the same value on every output in every
-clk and cfg_clk cycle. The check's proof that a mutant changes no output does
-not finish on this design within its time limit, so both stay survivors.
+The mutants check caught 26 of the 30 mutants drawn over all modules and 20
+of the 20 drawn in control logic. Two more in control logic were proved to
+change no output, and one in the whole draw, which holds a clock gate's test
+pin at 0, was set aside by the check's rule and drawn again. The four
+survivors change nothing at the ports, so no test of the testbench can catch
+them.
 
-Both rules are also written as assertions in the RTL: the top level asserts
-in every cycle out of reset that each root gate's enable is high only in the
-cycles of the gating table, and the R store asserts that no read select is
-set in a cycle that follows no read. They hold in every run on the RTL. The
-mutants check draws and simulates its mutants without the RTL's assertions,
-so they do not catch the two survivors either (mutant run on the commit that
-added them: 28 of 30 and 20 of 20, the same two survivors). The two stay
-listed as weaknesses of the testbench.
+One holds the read-valid qualifier of one element's registered read select in
+the R store at 1. The rotator takes the R store's read data only in the
+pipeline stage of a valid issue, and the select for that stage is always
+decoded with the qualifier high, so the selects that the survivor adds for
+invalid issues are never used.
+
+One holds the weight gate's enable pin high, in place of the reset term that
+is ORed in after ``weight_open``. In the cycles in which the clock gating
+table of :doc:`specification` (Clocks, gating and reset) closes that gate, the
+weight unit is idle. Its state machine is back in its idle state before
+STATUS.WEIGHT_BUSY falls, and its other registers have an enable that is then
+low or are read only under a valid bit that is then clear. Only the idle power
+changes, and no port shows it.
+
+One holds ``busy && !set_done`` at 1 in the array's ``busy_next``, which is
+then high in every cycle but the last one of a reload. ``busy_next`` is read
+only by the enable registers of the chirp, array and weight gates, so those
+three gates open in nearly every cycle, while ``busy`` itself, and with it
+STATUS.ARRAY_BUSY, is unchanged. In the cycles in which the gating table
+closes them, the three groups are idle. Their valid bits are clear, the
+array's schedule and square root have stopped, and their data registers are
+read only under a valid bit. The extra clock edges therefore change no
+register that an output or a register read depends on.
+
+One holds ``!frame_armed`` at 1 in ``set_start_next``, so a set also starts in
+the cycle of a frame start when the chirp before it was complete, stored
+training snapshots and left the array idle. The frame run reaches this case
+once. The frame start has priority in the array. The schedule is stopped
+rather than started, and ``busy`` follows the reload. Only the set's own copies
+of FORGET, SCALE and the training half, and the square root of lambda, change.
+The next set start loads them again before any operation reads them, so no
+output changes.
+
+With each survivor built into a second copy of the design beside the original,
+all twelve runs at seeds 1 to 3, from start states of zeros, ones and random
+values, gave the same value on every output at every edge of clk and cfg_clk
+(12.0 million comparisons for each survivor). The check's proof that a mutant
+changes no output does not finish on this design within its time limit, so all
+four stay survivors.
+
+Three of the rules are also written as assertions in the RTL. The R store
+asserts that no read select is set in a cycle that follows no read, the top
+level asserts in every cycle out of reset that each gate's enable register is
+high in exactly the cycles of the gating table, and the array asserts that a
+set never starts together with a frame start. Each fails when its survivor is
+built into the RTL with the assertions kept, and they hold in every run on the
+RTL. The mutants check draws and simulates its mutants without the RTL's
+assertions, so they do not count there. The survivor on the weight gate's pin
+is not caught by any assertion, because the gate assertions check the enable
+registers and the reset term is ORed in after them. The four stay listed as
+weaknesses of the testbench.
 
 Each kind of check was seen to fail on a deliberately broken stand-in for
 ``stap_top``: in_ready high after a transfer, one output bit flipped, output
