@@ -113,3 +113,13 @@ figures that the sign-off's record check compares, written by
      - not routed
      - 1.36
      - 51.2%
+   * - :doc:`11-registered-gate-enables`
+     - 7f43d9d (branch, empty build folder)
+     - GDS, flow timing only
+     - -0.018 / -0.018 (flow)
+     - -0.329 / -5.0 (flow)
+     - +0.025 (flow)
+     - 0
+     - 0 (router)
+     - 1.36
+     - 51%
