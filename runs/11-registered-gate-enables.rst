@@ -60,6 +60,19 @@ at 7.042 ns in run 08. At 7.042 ns the register port's read multiplexer
 (``cfg_port.access_address[1]`` to ``cfg_port.read_hold[0]``, -0.223 ns) also
 fails, which it did not in run 08.
 
+Read again from the flow's path report (``6_final.func_slow.timing.paths.txt``
+of this build): the launch clock passes the port branch's delay chain
+(``port_delay_0`` to ``port_delay_6``, seven buf_4, 0.92 ns), which holds the
+port registers within 0.5 ns of their mean, and a clock gate, and reaches
+the register at 2.238 ns, while the capture register in the chirp controller
+is clocked from the ungated tree at 1.259 ns (8.612 ns less the period). The
+path therefore has 0.98 ns less than a period, against which its 5.83 ns of
+data delay misses by 0.018 ns. Besides the two weak drivers above, a buf_2
+(``fanout30949``) drives 215 fF with a 0.564 ns edge. Sizing those three
+drivers, or capturing ``port_bin`` once more in a register on the ungated
+tree before the chirp controller, are the fixes that this report supports;
+neither has been tried.
+
 Not done
 --------
 
