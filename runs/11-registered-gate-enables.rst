@@ -70,7 +70,8 @@ path therefore has 0.98 ns less than a period, against which its 5.83 ns of
 data delay misses by 0.018 ns. Besides the two weak drivers above, a buf_2
 (``fanout30949``) drives 215 fF with a 0.564 ns edge. Sizing those three
 drivers, or capturing ``port_bin`` once more in a register on the ungated
-tree before the chirp controller, are the fixes that this report supports;
+tree before the chirp controller (if the marked-bin count can take it a cycle
+later, which was not checked), are the fixes that this report supports;
 neither has been tried.
 
 Not done
