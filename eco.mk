@@ -1,43 +1,72 @@
-ECO_OUT ?= build/eco/round1
+# timing ECO rounds, each on a copy of the previous round's database (the first on the base's), with
+# its own setup margin: round 1 sized at the route margin of 0.05 ns and reached +0.057 ns on its
+# placement estimates, while its extraction read -0.016 ns on that path, so round 2 adds 0.1 ns.
+# Sizing alone ended round 2 at -0.024 ns on a data pin behind a 190 fF net (1.26 ns edge), so
+# round 3 also buffers data pins that miss the margin behind an edge over 0.3 ns
+ECO_DIR := build/eco
+ECO_ROUNDS := 1 2 3
+ECO_SETUP_MARGIN_1 := 0.05
+ECO_SETUP_MARGIN_2 := 0.15
+ECO_SETUP_MARGIN_3 := 0.15
+ECO_ENDPOINT_SLEW_3 := 0.3
+# round 3's SRAM nets, drawn afresh, left g_bank[2]/B_ADDR[0] at -0.043 ns of hold at the fast
+# corner, where the round's estimate before routing read none; round 4 repairs hold to 0.05 ns
+ECO_SETUP_MARGIN_4 := 0.0
+ECO_HOLD_MARGIN_4 := 0.05
 ECO_BASE ?= build/flow
-ECO_START ?= $(ECO_BASE)/6_final.odb
-ECO_PREVIOUS := $(if $(filter $(ECO_BASE)/6_final.odb,$(ECO_START)),,--previous $(ECO_START))
+ECO_OUT := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 ECO_CORNERS := slow fast
 ECO_TIMING_RUNS := func_slow func_fast shift_slow shift_fast
 eco_word = $(word $(1),$(subst _, ,$(2)))
+eco_start = $(if $(filter 1,$(1)),$(ECO_BASE),$(ECO_DIR)/round$(shell echo $$(($(1) - 1))))
 .PHONY: eco eco-timing eco-budget eco-signoff
 
 eco: $(ECO_OUT)/6_final.gds eco-timing eco-budget
 
-# the previous round's database and its parasitics at each corner
-$(ECO_OUT)/start.odb: $(ECO_START)
-	@mkdir -p $(ECO_OUT)/reports
-	cp $< $@
+# round (1), started from the build folder (2)
+define eco_round
+$(ECO_DIR)/round$(1)/start.odb: $(2)/6_final.odb
+	@mkdir -p $(ECO_DIR)/round$(1)/reports
+	cp $$< $$@
 
-$(ECO_OUT)/start.%.spef: $(basename $(ECO_START)).%.spef
-	@mkdir -p $(ECO_OUT)
-	cp $< $@
+$(ECO_DIR)/round$(1)/start.%.spef: $(2)/6_final.%.spef
+	@mkdir -p $(ECO_DIR)/round$(1)
+	cp $$< $$@
 
-$(ECO_OUT)/6_final.odb: LOGS := $(ECO_OUT)/logs
-$(ECO_OUT)/6_final.odb: $(ECO_OUT)/start.odb $(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/start.$(corner).spef) eco/round.tcl flow/reroute.tcl
-	$(call stage,FLOW_OUT=$(ECO_OUT) $(OPENROAD) eco/round.tcl,eco_round)
+$(ECO_DIR)/round$(1)/sums/round.sum: FORCE
+	@mkdir -p $(ECO_DIR)/round$(1)/sums
+	@sum=$$$$({ sha256sum eco/round.tcl flow/reroute.tcl flow/load.tcl flow/config.tcl constraints/func.sdc; \
+		echo margin $(ECO_SETUP_MARGIN_$(1)) $(ECO_ENDPOINT_SLEW_$(1)) $(ECO_HOLD_MARGIN_$(1)); } | sha256sum | cut -c1-64); \
+	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo $$$$sum > $$@; fi
 
-$(ECO_OUT)/6_final.gds: LOGS := $(ECO_OUT)/logs
-$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb
-	$(call stage,klayout -zz -r flow/gds.py -rd out=$(ECO_OUT) -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2,eco_gds)
+$(ECO_DIR)/round$(1)/6_final.odb: LOGS := $(ECO_DIR)/round$(1)/logs
+$(ECO_DIR)/round$(1)/6_final.odb: $(ECO_DIR)/round$(1)/sums/round.sum $(ECO_DIR)/round$(1)/start.odb \
+		$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/round$(1)/start.$(corner).spef)
+	$$(call stage,FLOW_OUT=$(ECO_DIR)/round$(1) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_ENDPOINT_SLEW=$(ECO_ENDPOINT_SLEW_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) $(OPENROAD) eco/round.tcl,eco_round)
+
+$(ECO_DIR)/round$(1)/6_final.gds: LOGS := $(ECO_DIR)/round$(1)/logs
+$(ECO_DIR)/round$(1)/6_final.gds: $(ECO_DIR)/round$(1)/6_final.odb
+	$$(call stage,klayout -zz -r flow/gds.py -rd out=$(ECO_DIR)/round$(1) -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2,eco_gds)
 
 # the round's timing in one session for each mode and corner, with clk at the revision's period
-eco-timing: $(foreach run,$(ECO_TIMING_RUNS),$(ECO_OUT)/reports/6_final.$(run).timing.txt)
+$(ECO_DIR)/round$(1)/reports/%: LOGS := $(ECO_DIR)/round$(1)/logs
+$(ECO_DIR)/round$(1)/reports/6_final.%.timing.txt: $(ECO_DIR)/round$(1)/6_final.odb flow/timing.tcl constraints/func.sdc constraints/shift.sdc
+	$$(call stage,FLOW_OUT=$(ECO_DIR)/round$(1) MODE=$$(call eco_word,1,$$*) CORNER=$$(call eco_word,2,$$*) CLK_PERIOD=7.042 \
+		TIMING_REPORT=$$@ $(OPENROAD) flow/timing.tcl,eco_timing_$$*)
+endef
 
-$(ECO_OUT)/reports/%: LOGS := $(ECO_OUT)/logs
-$(ECO_OUT)/reports/6_final.%.timing.txt: $(ECO_OUT)/6_final.odb flow/timing.tcl constraints/func.sdc constraints/shift.sdc
-	$(call stage,FLOW_OUT=$(ECO_OUT) MODE=$(call eco_word,1,$*) CORNER=$(call eco_word,2,$*) CLK_PERIOD=7.042 \
-		TIMING_REPORT=$@ $(OPENROAD) flow/timing.tcl,eco_timing_$*)
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(call eco_start,$(round)))))
 
-# instances touched and cell area added since the base, and by this round alone
-eco-budget: $(ECO_OUT)/6_final.odb
-	@openroad -python -no_init scripts/eco_budget.py $(ECO_BASE)/6_final.odb $(ECO_OUT)/6_final.odb $(ECO_PREVIOUS) 2>&1 | \
-		grep -v -e '^OpenROAD' -e '^Features' -e 'license'; exit $${PIPESTATUS[0]}
+eco-timing: $(foreach round,$(ECO_ROUNDS),$(foreach run,$(ECO_TIMING_RUNS),$(ECO_DIR)/round$(round)/reports/6_final.$(run).timing.txt))
+
+# instances touched and cell area added since the base, and by each round alone
+eco-budget: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/6_final.odb)
+	@status=0; for round in $(ECO_ROUNDS); do \
+		previous=$$([ $$round = 1 ] || echo "--previous $(ECO_DIR)/round$$((round - 1))/6_final.odb"); \
+		echo "round $$round:"; \
+		openroad -python -no_init scripts/eco_budget.py $(ECO_BASE)/6_final.odb $(ECO_DIR)/round$$round/6_final.odb $$previous 2>&1 | \
+			grep -v -e '^OpenROAD' -e '^Features' -e 'license'; [ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	done; exit $$status
 
 eco-signoff:
 	signoff run signoff/stap_eco.toml

@@ -57,6 +57,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set max_utilization [expr {100.0 * (1.02 * $cell_area + $macro_area) / $core_area}]
 puts [format "cell area %.1f um2, macros %.1f um2, utilization cap %.2f%%" $cell_area $macro_area $max_utilization]
 
+# each round's setup margin comes from eco.mk, where it is derived from the round before
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $route_setup_margin}]
+
 # setup by sizing, pin swaps and cloning only. Rebuffering builds its trees from the stored guides
 # and stopped on a net whose guide reaches fewer pins than the net has (RSZ-0074), and buffer removal
 # crashed in its slew estimate (rsz::Resizer::stitchTrees). Hold takes a small margin, because every
@@ -64,10 +67,44 @@ puts [format "cell area %.1f um2, macros %.1f um2, utilization cap %.2f%%" $cell
 # repair_design runs first, because without it the first size-up of repair_timing on the base's final
 # database crashed in the global router's callback (grt::GlobalRouter::addDirtyNet, signal 11)
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
-# hold is repaired only below 0.01 ns, since the base holds +0.016 ns at the fast corner and every
-# hold buffer counts against the budget (a 0.05 ns margin added 8 on run 08)
-repair_timing -hold -hold_margin 0.01 -max_utilization $max_utilization -max_buffer_percent 2
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
+# a data pin that still misses the margin behind a slow edge from a long net gets a buffer beside the
+# net's driver: sizing alone left qrd.u_boundary.product[0][35] at -0.016 ns after round 1, its xnor2_1
+# (no larger size) driving 48 fF with a 0.65 ns edge that also raised the flop's setup time to 0.51 ns
+proc buffer_slow_endpoints {margin slew_limit buffer} {
+    set scenes [sta::find_scenes slow]
+    set block [ord::get_db_block]
+    set inserted 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [$path pin]
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} { set slew [expr {max($slew, [$vertex slew_scenes_string $rf $scenes max 0 4])}] }
+        }
+        if {$slew <= $slew_limit} continue
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set iterm [sta::sta_to_db_pin $driver]
+        lassign [$iterm getAvgXY] ok x y
+        set units [$block getDbUnitsPerMicron]
+        set name eco_endpoint_[incr inserted]
+        insert_buffer -buffer_cell $buffer -load_pins [list [get_full_name $pin]] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name $name -net_name ${name}_net
+        puts "slow data pin [get_full_name $pin]: [format %.3f $slew] ns, $buffer beside [get_full_name $driver]"
+    }
+    puts "slow data pins buffered: $inserted"
+}
+if {[info exists ::env(ECO_ENDPOINT_SLEW)] && $::env(ECO_ENDPOINT_SLEW) ne ""} {
+    buffer_slow_endpoints $eco_setup_margin $::env(ECO_ENDPOINT_SLEW) sg13g2_buf_4
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
+}
+
+# hold is repaired only below 0.01 ns unless eco.mk gives the round more, since the base holds
+# +0.016 ns at the fast corner and every hold buffer counts against the budget (a 0.05 ns margin
+# added 8 on run 08)
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 0.01}]
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 2
 
 legalize_changes $snapshot
 
@@ -76,6 +113,32 @@ legalize_changes $snapshot
 # (GRT-0703), and detailed routing then draws only the nets without wires
 write_db $out/eco_placed.odb
 destroy_changed_wires $snapshot
+
+# every net at an SRAM pin loses its wires as well and is drawn afresh. On run 08's database
+# detailed routing stopped in its third iteration with DRT-1231 (chirp_buffer.g_bank[0]/B_BM[5] has
+# no access point) on a net that the round had not touched, in every try; with the 147 nets of that
+# SRAM drawn afresh it passed that iteration, and with only the signal nets drawn afresh it stopped
+# there at g_bank[1]/A_CLK, so the clock nets into the SRAMs are drawn afresh too.
+proc destroy_macro_wires {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+        }
+    }
+    set destroyed 0
+    foreach net [dict keys $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "[dict size $nets] nets at SRAM pins, $destroyed routed wires removed"
+}
+destroy_macro_wires
 routing_layers
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/eco_congestion.rpt
 route_and_repair_antennas $out/reports/eco_route_drc.rpt
