@@ -13,6 +13,11 @@ ECO_ENDPOINT_SLEW_3 := 0.3
 # corner, where the round's estimate before routing read none; round 4 repairs hold to 0.05 ns
 ECO_SETUP_MARGIN_4 := 0.0
 ECO_HOLD_MARGIN_4 := 0.05
+# round 4's SRAM nets, drawn afresh, left fanout29415 at 300.2 fF of its 300 fF limit, so round 5
+# sizes up drivers within 10% of a limit on the extraction and keeps round 4's hold margin
+ECO_SETUP_MARGIN_5 := 0.0
+ECO_HOLD_MARGIN_5 := 0.05
+ECO_OVERLOAD_MARGIN_5 := 10
 ECO_BASE ?= build/flow
 ECO_OUT := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 ECO_CORNERS := slow fast
@@ -36,13 +41,13 @@ $(ECO_DIR)/round$(1)/start.%.spef: $(2)/6_final.%.spef
 $(ECO_DIR)/round$(1)/sums/round.sum: FORCE
 	@mkdir -p $(ECO_DIR)/round$(1)/sums
 	@sum=$$$$({ sha256sum eco/round.tcl flow/reroute.tcl flow/load.tcl flow/config.tcl constraints/func.sdc; \
-		echo margin $(ECO_SETUP_MARGIN_$(1)) $(ECO_ENDPOINT_SLEW_$(1)) $(ECO_HOLD_MARGIN_$(1)); } | sha256sum | cut -c1-64); \
+		echo margin $(ECO_SETUP_MARGIN_$(1)) $(ECO_ENDPOINT_SLEW_$(1)) $(ECO_HOLD_MARGIN_$(1)) $(ECO_OVERLOAD_MARGIN_$(1)); } | sha256sum | cut -c1-64); \
 	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo $$$$sum > $$@; fi
 
 $(ECO_DIR)/round$(1)/6_final.odb: LOGS := $(ECO_DIR)/round$(1)/logs
 $(ECO_DIR)/round$(1)/6_final.odb: $(ECO_DIR)/round$(1)/sums/round.sum $(ECO_DIR)/round$(1)/start.odb \
 		$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/round$(1)/start.$(corner).spef)
-	$$(call stage,FLOW_OUT=$(ECO_DIR)/round$(1) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_ENDPOINT_SLEW=$(ECO_ENDPOINT_SLEW_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) $(OPENROAD) eco/round.tcl,eco_round)
+	$$(call stage,FLOW_OUT=$(ECO_DIR)/round$(1) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_ENDPOINT_SLEW=$(ECO_ENDPOINT_SLEW_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_OVERLOAD_MARGIN=$(ECO_OVERLOAD_MARGIN_$(1)) $(OPENROAD) eco/round.tcl,eco_round)
 
 $(ECO_DIR)/round$(1)/6_final.gds: LOGS := $(ECO_DIR)/round$(1)/logs
 $(ECO_DIR)/round$(1)/6_final.gds: $(ECO_DIR)/round$(1)/6_final.odb

@@ -67,6 +67,12 @@ set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_S
 # repair_design runs first, because without it the first size-up of repair_timing on the base's final
 # database crashed in the global router's callback (grt::GlobalRouter::addDirtyNet, signal 11)
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# drivers within the margin (percent) of a capacitance or slew limit on the extraction are sized up,
+# since repair_design works from estimates: round 4's redrawn SRAM nets left fanout29415 at 300.2 fF
+if {[info exists ::env(ECO_OVERLOAD_MARGIN)] && $::env(ECO_OVERLOAD_MARGIN) ne ""} {
+    size_overloaded_drivers $::env(ECO_OVERLOAD_MARGIN)
+}
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100 -skip_buffering -skip_buffer_removal
 # a data pin that still misses the margin behind a slow edge from a long net gets a buffer beside the
 # net's driver: sizing alone left qrd.u_boundary.product[0][35] at -0.016 ns after round 1, its xnor2_1
