@@ -4,7 +4,7 @@
 # Sizing alone ended round 2 at -0.024 ns on a data pin behind a 190 fF net (1.26 ns edge), so
 # round 3 also buffers data pins that miss the margin behind an edge over 0.3 ns
 ECO_DIR := build/eco
-ECO_ROUNDS := 1 2 3 4
+ECO_ROUNDS := 1 2 3 4 5
 ECO_SETUP_MARGIN_1 := 0.05
 ECO_SETUP_MARGIN_2 := 0.15
 ECO_SETUP_MARGIN_3 := 0.15

@@ -13,7 +13,7 @@ Views
 -----
 
 ``make views`` writes the base's views to ``build/flow/views`` and
-``make views-eco`` the revision's to ``build/eco/round1/views``, each from its
+``make views-eco`` the revision's to ``build/eco/round5/views``, each from its
 final database. The LEF abstract and the three Liberty models of each revision
 are kept in the repository under ``views/base`` and ``views/eco``, and the
 sign-off checks that they equal the ones built from the databases.
@@ -144,12 +144,30 @@ The 142 MHz revision
 --------------------
 
 The revision is made from the base's final database by timing ECO rounds
-(``eco/round.tcl``), each of which may only resize cells, insert or remove
-buffers and move cells, with the nets that it touched routed again. The
-outline, pins, macros, power grid, clock gates and clock tree structure stay
-as they are, and the netlist stays equal to the frozen one. The first round
-on run 08 sized 14 cells and added one buffer, which brought the estimated
-setup at 7.042 ns from -0.230 ns to +0.057 ns, but its detailed routing
-stopped with DRT-1231 at a pin of ``chirp_buffer.g_bank[0]``. The revision
-therefore has no routed database and no views yet, and until it does the
-chip top has only the base's views.
+(``eco/round.tcl``, with each round's settings in ``eco.mk``), each of which
+may only resize cells, insert or remove buffers and move cells, with the nets
+that it touched routed again. The outline, pins, macros, power grid, clock
+gates and clock tree structure stay as they are, and the netlist stays equal
+to the frozen one. Every round also removes the wires of all nets at the
+SRAM pins and draws them again, because the router otherwise stops on an
+SRAM pin without access point, so the SRAM nets' wiring differs from the
+base's.
+
+Five rounds on run 08 (run 10) resized 36 cells and added 7 buffers, 11
+delay cells and 130 antenna diodes: 184 of 73,691 instances and 1,083.2 um2
+of cell area. Setup at 7.042 ns went from -0.230 ns to +0.111 ns, and hold at
+the fast corner is +0.047 ns, in the flow's timing of round 5. The sign-off
+on round 4 passed its slack check (+0.043 ns, +0.027 ns) and failed the
+capacitance limit on one pin, ``fanout29415/X`` at 300.2 fF of 300 fF, which
+round 5 sized up. Round 5 has not been signed off, so the revision is not
+signed off. The views of round 5 are kept in ``views/eco``. They are for
+floorplanning and early timing at the chip top until the sign-off has
+compared them with the database.
+
+The clock insertion of round 4 (``make check-insertion`` on its database) is
+2.849 ns at most at the slow corner, 2.002 ns at the typical and 1.491 ns at
+the fast corner, in both modes, 0.02 ns below the base's, because the clock
+nets into the SRAMs were drawn again. The outline, pins and power grid are
+the base's, so the pin table, the supply pins and the strap plan above hold
+for the revision, and the chip top times it with its own views and SDC
+(``build/eco/round5/views``, clk at 7.042 ns).

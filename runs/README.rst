@@ -113,3 +113,13 @@ figures that the sign-off's record check compares, written by
      - not routed
      - 1.36
      - 51.2%
+   * - :doc:`10-eco-rounds`
+     - 2b1e065 (rounds 1 to 4 on run 08), round 5 after it
+     - five ECO rounds routed, GDS; sign-off FAIL on round 3 (hold, power setting), on round 4 electrical fails and drc was not finished; round 5 flow timing only
+     - not timed
+     - +0.043 / 0.0 (rounds 3 and 4), +0.111 (round 5, flow)
+     - +0.027 (round 4), -0.043 (round 3), +0.047 (round 5, flow)
+     - 0
+     - 0 (round 3's drc check)
+     - 1.36
+     - 51.23%

@@ -29,11 +29,14 @@ drc included, and every own check passes on it (`make -k checks`). That
 database was not rebuilt from an empty build folder by `make signoff`, which
 takes about four hours.
 
-**The 142 MHz revision is not built.** Its timing ECO round sizes 14 cells
-and brings the estimated setup at 7.042 ns from -0.230 ns to +0.057 ns, but
-its detailed routing stops on an SRAM pin that the router finds without an
-access point (`DRT-1231`), in every try (run 09). No routed database, views or
-sign-off of the revision exist, and release 1.0 is not declared.
+**The 142 MHz revision is routed but not signed off.** Five timing ECO
+rounds on run 08 (run 10, `make eco`) meet setup at 7.042 ns (+0.111 ns) and
+hold (+0.047 ns at the fast corner) in the flow's timing, within 0.25% of
+the instances and 0.08% of the cell area. The sign-off on round 4 passed
+slack (+0.043 ns, +0.027 ns) but failed the capacitance limit on one pin,
+`fanout29415/X` at 300.2 fF of 300 fF, after the round redrew the SRAM nets.
+Round 5 sizes that buffer up, and the sign-off has not been run on it.
+Release 1.0 is not declared.
 
 Figures below come from run 08 unless a row says otherwise.
 
@@ -69,11 +72,26 @@ Figures below come from run 08 unless a row says otherwise.
 
 ### 142 MHz revision
 
+Figures come from the sign-off on ECO round 4 (run 10,
+`signoff run signoff/stap_eco.toml -j 7 --record` on commit 2b1e065, stopped
+before its drc, lvs, ir and rtl checks ended) unless a row names round 5,
+whose figures are the flow's own timing. Round 5 is the last round and the
+one that `signoff/stap_eco.toml` names.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at 7.042 ns, slow corner | WNS >= 0 | -0.230 ns on 13 endpoints (TNS -1.453 ns) on the base before the ECO; +0.057 ns estimated after the round's sizing, not routed | `make timing` on run 08; round log |
-| change budget | 5% of instances, 2% of cell area | 15 instances touched, not routed | round log |
-| routed database, views, sign-off | SIGNOFF PASS | not reached: detailed routing stops with DRT-1231 | ECO round on run 08 |
+| setup at 7.042 ns, slow corner, routed | WNS >= 0 | +0.043 ns (func); round 5 +0.111 ns (flow); -0.230 ns on 13 endpoints on the base before the rounds | `signoff` slack |
+| hold, every corner and mode | WNS >= 0 | +0.027 ns (fast corner); round 5 +0.047 ns (flow) | `signoff` slack |
+| change budget | 5% of instances, 2% of cell area | 184 of 73,691 instances (0.25%), +1,083.2 um2 (0.08%) over five rounds | `make eco-budget` |
+| equivalence with the frozen netlist and the RTL | proved | against the frozen netlist proved; rtl on round 3 every register matched (733 of 32,622 compare points rest on random runs), on round 4 not finished | `signoff` equiv, rtl |
+| frozen logic, clock tree, ports, pins, outline | unchanged | unchanged (frozen 6 of 6) | `signoff` frozen |
+| slew, capacitance, fanout | Liberty's limits | **fanout29415/X 300.2 fF of 300 fF** (slow corner, func and shift); slew and fanout met; round 5 no miss (flow) | `signoff` electrical |
+| power, workload at 7.042 ns, typical corner | reported | 63.52 mW (sum of the power check's instance table, round 4; base 60.86 mW at 7.353 ns) | `signoff` power |
+| static IR drop | at most 3% per rail | not finished at the stop | `signoff` ir |
+| DRC, LVS | clean | round 4 not finished at the stop; round 3 clean (drc 3 of 3, lvs 11 of 11) | `signoff` drc, lvs |
+| utilization, scan, insertion, idle power, TopMetal2 | as for the base | 51.23%, 8 of 8 chains, 2.849 ns at most (slow), 1.224 mW idle (1.6%), 0 TopMetal2 shapes (all pass) | own checks on round 4 |
+| hand-off views | built, committed ones match | round 5's LEF and three Liberty models in `views/eco`; round 4's matched (rebuilt 4 of 4) | `signoff` rebuilt |
+| full sign-off | SIGNOFF PASS | not reached: electrical fails on round 4; round 5 not run | run 10, round 4 |
 
 This block has one level, so flat timing across a hierarchy does not apply.
 
@@ -87,31 +105,36 @@ func and shift modes (`constraints/`), the flow from synthesis to GDS
 antenna repair, a repair stage and an antenna stage on the routed database,
 the flow's own timing in one session a mode and corner, the project's own
 checks (`scripts/`, `checks.mk`), the base's hand-off views (`views/base`,
-`make views`), the integration notes and the base's sign-off (run 08).
+`make views`), the integration notes, the base's sign-off (run 08), and the
+timing ECO rounds (`eco/`, `eco.mk`) with their change budget script and the
+revision's views (`views/eco`, round 4 of run 10).
 
 Open:
 
-- The 142 MHz revision (run 09): the ECO round (`eco/round.tcl`) stops in
-  detailed routing with `[ERROR DRT-1231] Pin
-  chirp_buffer.g_bank\[0\].memory.memory/B_BM[5] does not have access point`,
-  with and without hold buffers, with its one new buffer moved away from
-  that SRAM, and at 6, 7 and 8 threads (the first repair
-  try of run 08 stopped the same way on A_DIN[1] of that SRAM). Routing that
-  SRAM's nets afresh ended in `DRT-0206 checkConnectivity error`, and routing
-  without pin access aborted. The round's sizing also crashes in the global
-  router's callback unless repair_design has first buffered one write-data
-  net. Its views, its sign-off (`signoff/stap_eco.toml`) and release 1.0
-  wait on it.
-- `make signoff` has not been run from an empty build folder; run 08 reuses
-  run 07's stages up to detailed routing.
+- The 142 MHz revision (run 10): the sign-off on round 4 fails the
+  capacitance limit by 0.2 fF on `fanout29415/X`, and round 5, which sizes
+  it up, has not been signed off, so `signoff/stap_eco.toml` has not passed,
+  `runs/signoff.csv` has no row for it and release 1.0 is not declared. Each
+  round removes the wires of every net at an SRAM pin and draws them again,
+  because the router otherwise stops with `DRT-1231` (a pin without access
+  point) on an SRAM pin that the round did not touch (run 09). Those nets'
+  timing therefore moves from round to round, and a round's hold repair,
+  made on estimates before routing, does not see it (round 3 missed hold by
+  0.043 ns on `chirp_buffer.g_bank[2]` B_ADDR[0], which round 4 repaired).
+- The ECO sizing crashes in the global router's callback
+  (`grt::GlobalRouter::addDirtyNet`, signal 11) unless repair_design runs
+  first. Its cause is not known.
+- `make signoff` has not been run from an empty build folder on this commit;
+  run 08 reuses run 07's stages up to detailed routing. The flow alone
+  (`make gds views`) was run from an empty build folder in run 11.
 - The chirp group's root gate enable still crosses the core (setup +0.081 ns
-  at 136 MHz is on this path). Registering it beside the gate is prepared
-  but not part of this RTL.
+  at 136 MHz is on this path). The RTL that registers each root gate's
+  enable beside its gate is on the branch `gate-enable` (run 11): built from
+  an empty build folder, it misses 136 MHz by 0.018 ns in the flow's timing
+  on a port register to the chirp controller, so it is not on this line.
 - Two mutants survive (a read-select qualifier in the R store and the weight
   group's clock-gate enable held open); both change only idle toggling, as
   `doc/verification.rst` explains.
-- The router's DRT-1231 on the chirp buffer's first SRAM has no known cause,
-  and can recur on any reroute near its pins.
 
 ## Using it
 
@@ -127,23 +150,25 @@ Make `build` a link to a folder outside the checkout (for example under
     make ci
 
 It runs the model's unit tests and checks the committed vectors against the
-model, runs `signoff run signoff/stap.toml --only lock,design,bench,mutants,coverage`,
-and runs the flow through global placement followed by its constraint,
-macro and supply checks (`flow/check.tcl`), the floorplan and scan check
+model, runs
+`signoff run signoff/stap.toml --only lock,design,bench,mutants,coverage`,
+and runs the flow through global placement followed by its constraint, macro and supply checks
+(`flow/check.tcl`), the floorplan and scan check
 (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed
-database. Other targets: `make flow` (to detailed placement), `make gds`
-(to `build/flow/6_final.gds`, about three hours at 8 threads), `make timing`
-(the flow's slack in one session a mode and corner), `make -k checks`
-(the project's own checks on `build/flow/6_final.odb`), `make ir-sources`
-(the IR-drop feed points, `signoff/stap.sources.toml`), `make image`, and
+database. Other targets: `make flow` (to detailed placement), `make gds` (to
+`build/flow/6_final.gds`, about three hours at 8 threads), `make timing`
+(the flow's slack in one session a mode and corner), `make -k checks` (the
+project's own checks on `build/flow/6_final.odb`), `make ir-sources` (the
+IR-drop feed points, `signoff/stap.sources.toml`), `make image`, and
 `python3 model/gen_cases.py` (regenerates `tests/cases`). `make views`
-writes the base's hand-off views to `build/flow/views` and
-`make commit-views` copies the LEF and Liberty models into `views/base`;
-`make views-eco` and `make commit-views-eco` do the same for the revision.
-`make eco` runs the timing ECO round on the base's final database
-(`build/eco/round1`) with its timing and change budget
+writes the base's hand-off views to `build/flow/views` and `make
+commit-views` copies the LEF and Liberty models into `views/base`; `make
+views-eco` and `make commit-views-eco` do the same for the revision. `make
+eco` runs the timing ECO rounds (`eco/round.tcl`, settings per round in
+`eco.mk`), each on the previous round's final database and the first on the
+base's (`build/eco/round1` to `round3`), with their timing and change budget
 (`scripts/eco_budget.py`). `make signoff` builds the base to GDS and its
-views, runs the ECO round and its views, runs `signoff run --record` on
+views, runs the ECO rounds and their views, runs `signoff run --record` on
 `signoff/stap.toml` and `signoff/stap_eco.toml`, the own checks on both
 final databases and the change budget, and prints one line for each.
 
