@@ -2,10 +2,10 @@ Run 10: timing ECO rounds for 142 MHz
 =====================================
 
 Five rounds of ``eco/round.tcl`` (``make eco``, 7 threads, round 5 at 4)
-take run 08's signed-off database to 7.042 ns. Each round starts from a copy of the previous
-round's final database and its extracted parasitics, and ends with fill,
-extraction, GDS and the flow's timing in one session a mode and corner
-(``make eco-timing``). Round 1 starts from run 08.
+take run 08's signed-off database to 7.042 ns. Each round starts from a copy
+of the previous round's final database and its extracted parasitics, and
+ends with fill, extraction, GDS and the flow's timing in one session a mode
+and corner (``make eco-timing``). Round 1 starts from run 08.
 
 Routing on the routed database
 ------------------------------
