@@ -46,6 +46,13 @@ define inputs_sum
 	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; fi
 endef
 
+# the same for a target's own sum file $@
+define content_sum
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; fi
+endef
+
 $(OUT)/sums/1_synth.sum: FORCE
 	$(call inputs_sum,$(DESIGN_FILES) design.json flow/synth.tcl flow/config.tcl)
 

@@ -53,9 +53,13 @@ $(ECO_DIR)/round$(1)/6_final.gds: LOGS := $(ECO_DIR)/round$(1)/logs
 $(ECO_DIR)/round$(1)/6_final.gds: $(ECO_DIR)/round$(1)/6_final.odb
 	$$(call stage,klayout -zz -r flow/gds.py -rd out=$(ECO_DIR)/round$(1) -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2,eco_gds)
 
-# the round's timing in one session for each mode and corner, with clk at the revision's period
+# the round's timing in one session for each mode and corner, with clk at the revision's period;
+# it reruns when its scripts' content changes, not their dates
+$(ECO_DIR)/round$(1)/sums/timing.sum: FORCE
+	$$(call content_sum,flow/timing.tcl flow/load.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc)
+
 $(ECO_DIR)/round$(1)/reports/%: LOGS := $(ECO_DIR)/round$(1)/logs
-$(ECO_DIR)/round$(1)/reports/6_final.%.timing.txt: $(ECO_DIR)/round$(1)/6_final.odb flow/timing.tcl constraints/func.sdc constraints/shift.sdc
+$(ECO_DIR)/round$(1)/reports/6_final.%.timing.txt: $(ECO_DIR)/round$(1)/6_final.odb $(ECO_DIR)/round$(1)/sums/timing.sum
 	$$(call stage,FLOW_OUT=$(ECO_DIR)/round$(1) MODE=$$(call eco_word,1,$$*) CORNER=$$(call eco_word,2,$$*) CLK_PERIOD=7.042 \
 		TIMING_REPORT=$$@ $(OPENROAD) flow/timing.tcl,eco_timing_$$*)
 endef

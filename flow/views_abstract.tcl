@@ -1,0 +1,17 @@
+# abstract and netlist, and the block's own constraints for the chip top with ideal clocks, so that
+# port delays count from the clock port
+# (run by views.mk with VIEWS_ODB, VIEWS_DIR and VIEWS_PERIOD)
+source flow/config.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters { read_lef [macro_view $master lef] }
+read_liberty [cell_lib slow]
+foreach master $macro_masters { read_liberty [macro_view $master lib slow] }
+read_db $::env(VIEWS_ODB)
+
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/stap_top.lef
+write_verilog $::env(VIEWS_DIR)/stap_top.v
+
+set clk_period $::env(VIEWS_PERIOD)
+read_sdc constraints/func.sdc
+write_sdc -no_timestamp $::env(VIEWS_DIR)/stap_top.sdc
