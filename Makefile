@@ -195,8 +195,9 @@ ci:
 # final databases and the change budget, each ending in one summary line
 SIGNOFF_JOBS ?= 8
 ECO_CHECKS := build/checks-eco
-# four-state simulates the synthesized netlist, which the rounds leave as it is
-OWN_CHECKS_ECO := $(filter-out check-four-state,$(OWN_CHECKS))
+# four-state simulates the synthesized netlist, which the rounds leave as it is; expanded when
+# used, since checks.mk, which lists the checks, is read after this line
+OWN_CHECKS_ECO = $(filter-out check-four-state,$(OWN_CHECKS))
 .PHONY: signoff
 signoff:
 	@mkdir -p $(LOGS) $(CHECKS) $(ECO_CHECKS)
@@ -211,6 +212,7 @@ signoff:
 	else tail -5 $(LOGS)/signoff_eco.log; echo "eco: FAIL, see $(LOGS)/signoff_eco.log"; status=1; fi; \
 	if $(MAKE) --no-print-directory eco-budget > $(ECO_CHECKS)/eco-budget.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	echo "eco-budget: $$result, $$(tail -1 $(ECO_CHECKS)/eco-budget.log)"; \
+	if [ -z "$(strip $(OWN_CHECKS))" ] || [ -z "$(strip $(OWN_CHECKS_ECO))" ]; then echo "own checks: FAIL, no check listed"; status=1; fi; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 		echo "$$check base: $$result, $$(grep -v '^make' $(CHECKS)/$$check.log | tail -1)"; \
