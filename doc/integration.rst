@@ -4,7 +4,7 @@ Integration notes
 The block is delivered in two revisions from one frozen netlist: the base,
 signed off with clk at 136 MHz (7.353 ns), and the 142 MHz revision (7.042 ns),
 which timing ECO rounds make from the base's routed database without a change
-of function. Both have the same outline, pins, macros, power grid, clock gates
+of function and which is signed off too (run 12, release 1.0). Both have the same outline, pins, macros, power grid, clock gates
 and clock tree structure, so the chip top places either one in the same slot.
 Figures come from the routed database of the run named with each one, and a
 figure that rests on an estimate says so.
@@ -155,19 +155,18 @@ base's.
 
 Five rounds on run 08 (run 10) resized 36 cells and added 7 buffers, 11
 delay cells and 130 antenna diodes: 184 of 73,691 instances and 1,083.2 um2
-of cell area. Setup at 7.042 ns went from -0.230 ns to +0.111 ns, and hold at
-the fast corner is +0.047 ns, in the flow's timing of round 5. The sign-off
-on round 4 passed its slack check (+0.043 ns, +0.027 ns) and failed the
-capacitance limit on one pin, ``fanout29415/X`` at 300.2 fF of 300 fF, which
-round 5 sized up. Round 5 has not been signed off, so the revision is not
-signed off. The views of round 5 are kept in ``views/eco``. They are for
-floorplanning and early timing at the chip top until the sign-off has
-compared them with the database.
+of cell area. Round 5 is signed off (run 12, ``SIGNOFF PASS stap_eco``):
+setup at 7.042 ns went from -0.230 ns on the base to +0.111 ns, hold at the
+fast corner is +0.047 ns, and the sign-off found the views in
+``views/eco`` equal to the ones built from round 5's database.
 
-The clock insertion of round 4 (``make check-insertion`` on its database) is
-2.849 ns at most at the slow corner, 2.002 ns at the typical and 1.491 ns at
-the fast corner, in both modes, 0.02 ns below the base's, because the clock
-nets into the SRAMs were drawn again. The outline, pins and power grid are
-the base's, so the pin table, the supply pins and the strap plan above hold
+The clock insertion of round 5 (``make check-insertion`` on its database,
+run 12) is 2.853 ns at most at the slow corner, 2.006 ns at the typical and
+1.493 ns at the fast corner, in both modes, within 0.02 ns of the base's,
+and its clk port registers' mean arrival is 1.992 ns at the slow corner
+(sign-off, port skew). The clock nets into the SRAMs were drawn again in
+every round, so these figures are the revision's own, not the base's. The
+outline, pins and power grid are the base's, so the pin table, the supply
+pins and the strap plan above hold
 for the revision, and the chip top times it with its own views and SDC
 (``build/eco/round5/views``, clk at 7.042 ns).

@@ -191,8 +191,10 @@ it took ``fanout29415`` from buf_1 to buf_4 (0.300 pF) and ``place23932``
 from buf_2 to buf_4 (0.125 pF). It added one delay cell for hold, and the
 flow's timing after it reads +0.111 ns of setup, +0.047 ns of hold at the
 fast corner and no capacitance, slew or fanout miss. Round 5 is the last
-round that ``make`` runs and the one that ``signoff/stap_eco.toml`` names,
-but the sign-off has not been run on it.
+round that ``make`` runs and the one that ``signoff/stap_eco.toml`` names.
+Its sign-off is run 12 (``12-release-signoff.rst``): ``SIGNOFF PASS
+stap_eco: 30 passed``, setup +0.111 ns at 7.042 ns and hold +0.047 ns, the
+same as the flow's timing of round 5 at the three decimals that it reports.
 
 Not done
 --------
@@ -203,8 +205,8 @@ as it goes, read past the old end of the file. Every output of the round had
 been written by then, so the round was kept, and its stage time comes from
 the file dates. The endpoint buffering step has not buffered a pin in any
 round, so it is untried on a routed database. The rounds were run one by one
-with ``make eco``, not by ``make signoff`` from a clean checkout, and
-``signoff run --release`` was not run. Because every round draws all SRAM
+with ``make eco``; run 12's ``make signoff`` reused them by their content
+sums and did not run them again. Because every round draws all SRAM
 nets again, their delays and loads change from round to round, and a
 round's repairs, made before that redraw, can be undone by it, as in rounds
 3 and 4.

@@ -123,3 +123,16 @@ figures that the sign-off's record check compares, written by
      - 0 (round 3's drc check)
      - 1.36
      - 51.23%
+   * - :doc:`12-release-signoff`
+     - 175c590 (run 08 and run 10's round 5, reused by content sums)
+     - make signoff: SIGNOFF PASS for the base and for the revision
+     - +0.081 / 0.0 (base)
+     - +0.111 / 0.0 (round 5)
+     - +0.016 (base), +0.047 (round 5)
+     - 0
+     - 0 (drc 3 of 3 on both)
+     - 1.36
+     - 51.21% (base), 51.23% (round 5)
+
+Run 11 (the registered root-gate enables, built from an empty build folder)
+is on the branch ``gate-enable``, with its record there.
