@@ -114,6 +114,25 @@ a third of the time that it took in the make signoff run above, where both
 runs' drc shared the machine with the other checks; the reason for the
 difference was not looked into. Release 1.0 is commit 73a5b58.
 
+Second make signoff, with every line
+------------------------------------
+
+Because the first run left out the own checks on round 5, ``make signoff
+SIGNOFF_JOBS=7`` was run once more on a fresh clone of commit 54a0b9f (the
+release documents on top of 73a5b58), over the same kept build folder and
+with the locked files beside the clone (2026-12-26 02:40 to 04:21 UTC, exit
+status 0). Every stage was again reused by its content sums. It printed a
+line for each of the change budget, the six own checks on the base, the
+five on round 5 and both sign-offs, all passing
+(``12-make-signoff-final.txt``):
+
+- ``SIGNOFF PASS stap: 30 passed; not applicable: frozen, levels, faults,
+  record`` (lock 2 of 2, drc 3 of 3 in 5,781 s), ``12-signoff-base-final.txt``;
+- ``SIGNOFF PASS stap_eco: 31 passed; not applicable: levels, faults,
+  record`` (lock 1 of 1, drc 3 of 3 in 5,845 s), ``12-signoff-eco-final.txt``.
+
+The figures and ``runs/signoff.csv`` came out the same as in the first run.
+
 What was seen and not followed up
 ---------------------------------
 

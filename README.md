@@ -43,7 +43,9 @@ round and view was reused because its inputs' content sums matched: the run
 shows that main's scripts built the databases that it signs off, but it is
 not a rebuild from an empty build folder. It also left out the own checks on
 round 5 (a Makefile fault, fixed in 9d65b7d); they were run on their own and
-pass.
+pass. A second `make signoff` on a fresh clone of 54a0b9f printed every
+line, all passing: both SIGNOFF PASS (lock included), the change budget, and
+the own checks on both databases (`runs/12-make-signoff-final.txt`).
 
 `signoff run --release -j 7` on commit 73a5b58, run from a clone with the
 locked files beside it: `SIGNOFF PASS stap: 31 passed; not applicable:
