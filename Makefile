@@ -46,6 +46,13 @@ define inputs_sum
 	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; fi
 endef
 
+# the same for a target's own sum file $@
+define content_sum
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; fi
+endef
+
 $(OUT)/sums/1_synth.sum: FORCE
 	$(call inputs_sum,$(DESIGN_FILES) design.json flow/synth.tcl flow/config.tcl)
 
@@ -188,8 +195,9 @@ ci:
 # final databases and the change budget, each ending in one summary line
 SIGNOFF_JOBS ?= 8
 ECO_CHECKS := build/checks-eco
-# four-state simulates the synthesized netlist, which the rounds leave as it is
-OWN_CHECKS_ECO := $(filter-out check-four-state,$(OWN_CHECKS))
+# four-state simulates the synthesized netlist, which the rounds leave as it is; expanded when
+# used, since checks.mk, which lists the checks, is read after this line
+OWN_CHECKS_ECO = $(filter-out check-four-state,$(OWN_CHECKS))
 .PHONY: signoff
 signoff:
 	@mkdir -p $(LOGS) $(CHECKS) $(ECO_CHECKS)
@@ -204,6 +212,7 @@ signoff:
 	else tail -5 $(LOGS)/signoff_eco.log; echo "eco: FAIL, see $(LOGS)/signoff_eco.log"; status=1; fi; \
 	if $(MAKE) --no-print-directory eco-budget > $(ECO_CHECKS)/eco-budget.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	echo "eco-budget: $$result, $$(tail -1 $(ECO_CHECKS)/eco-budget.log)"; \
+	if [ -z "$(strip $(OWN_CHECKS))" ] || [ -z "$(strip $(OWN_CHECKS_ECO))" ]; then echo "own checks: FAIL, no check listed"; status=1; fi; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 		echo "$$check base: $$result, $$(grep -v '^make' $(CHECKS)/$$check.log | tail -1)"; \

@@ -4,7 +4,7 @@ Integration notes
 The block is delivered in two revisions from one frozen netlist: the base,
 signed off with clk at 136 MHz (7.353 ns), and the 142 MHz revision (7.042 ns),
 which timing ECO rounds make from the base's routed database without a change
-of function. Both have the same outline, pins, macros, power grid, clock gates
+of function and which is signed off too (run 12, release 1.0). Both have the same outline, pins, macros, power grid, clock gates
 and clock tree structure, so the chip top places either one in the same slot.
 Figures come from the routed database of the run named with each one, and a
 figure that rests on an estimate says so.
@@ -13,7 +13,7 @@ Views
 -----
 
 ``make views`` writes the base's views to ``build/flow/views`` and
-``make views-eco`` the revision's to ``build/eco/round1/views``, each from its
+``make views-eco`` the revision's to ``build/eco/round5/views``, each from its
 final database. The LEF abstract and the three Liberty models of each revision
 are kept in the repository under ``views/base`` and ``views/eco``, and the
 sign-off checks that they equal the ones built from the databases.
@@ -144,12 +144,29 @@ The 142 MHz revision
 --------------------
 
 The revision is made from the base's final database by timing ECO rounds
-(``eco/round.tcl``), each of which may only resize cells, insert or remove
-buffers and move cells, with the nets that it touched routed again. The
-outline, pins, macros, power grid, clock gates and clock tree structure stay
-as they are, and the netlist stays equal to the frozen one. The first round
-on run 08 sized 14 cells and added one buffer, which brought the estimated
-setup at 7.042 ns from -0.230 ns to +0.057 ns, but its detailed routing
-stopped with DRT-1231 at a pin of ``chirp_buffer.g_bank[0]``. The revision
-therefore has no routed database and no views yet, and until it does the
-chip top has only the base's views.
+(``eco/round.tcl``, with each round's settings in ``eco.mk``), each of which
+may only resize cells, insert or remove buffers and move cells, with the nets
+that it touched routed again. The outline, pins, macros, power grid, clock
+gates and clock tree structure stay as they are, and the netlist stays equal
+to the frozen one. Every round also removes the wires of all nets at the
+SRAM pins and draws them again, because the router otherwise stops on an
+SRAM pin without access point, so the SRAM nets' wiring differs from the
+base's.
+
+Five rounds on run 08 (run 10) resized 36 cells and added 7 buffers, 11
+delay cells and 130 antenna diodes: 184 of 73,691 instances and 1,083.2 um2
+of cell area. Round 5 is signed off (run 12, ``SIGNOFF PASS stap_eco``):
+setup at 7.042 ns went from -0.230 ns on the base to +0.111 ns, hold at the
+fast corner is +0.047 ns, and the sign-off found the views in
+``views/eco`` equal to the ones built from round 5's database.
+
+The clock insertion of round 5 (``make check-insertion`` on its database,
+run 12) is 2.853 ns at most at the slow corner, 2.006 ns at the typical and
+1.493 ns at the fast corner, in both modes, within 0.02 ns of the base's,
+and its clk port registers' mean arrival is 1.992 ns at the slow corner
+(sign-off, port skew). The clock nets into the SRAMs were drawn again in
+every round, so these figures are the revision's own, not the base's. The
+outline, pins and power grid are the base's, so the pin table, the supply
+pins and the strap plan above hold
+for the revision, and the chip top times it with its own views and SDC
+(``build/eco/round5/views``, clk at 7.042 ns).

@@ -113,6 +113,16 @@ figures that the sign-off's record check compares, written by
      - not routed
      - 1.36
      - 51.2%
+   * - :doc:`10-eco-rounds`
+     - 2b1e065 (rounds 1 to 4 on run 08), round 5 after it
+     - five ECO rounds routed, GDS; sign-off FAIL on round 3 (hold, power setting), on round 4 electrical fails and drc was not finished; round 5 flow timing only
+     - not timed
+     - +0.043 / 0.0 (rounds 3 and 4), +0.111 (round 5, flow)
+     - +0.027 (round 4), -0.043 (round 3), +0.047 (round 5, flow)
+     - 0
+     - 0 (round 3's drc check)
+     - 1.36
+     - 51.23%
    * - :doc:`11-registered-gate-enables`
      - 7f43d9d (branch, empty build folder)
      - GDS, flow timing only
@@ -123,3 +133,14 @@ figures that the sign-off's record check compares, written by
      - 0 (router)
      - 1.36
      - 51%
+   * - :doc:`12-release-signoff`
+     - 175c590 (run 08 and run 10's round 5, reused by content sums)
+     - make signoff: SIGNOFF PASS for the base and for the revision
+     - +0.081 / 0.0 (base)
+     - +0.111 / 0.0 (round 5)
+     - +0.016 (base), +0.047 (round 5)
+     - 0
+     - 0 (drc 3 of 3 on both)
+     - 1.36
+     - 51.21% (base), 51.23% (round 5)
+
