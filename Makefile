@@ -19,7 +19,7 @@ define stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
 endef
 
-.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route route_repair antenna_fix final timing gds flow ci-flow check-flow check-floorplan early image clean-flow
+.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route route_repair antenna_fix close final timing gds flow ci-flow check-flow check-floorplan early image clean-flow
 
 flow: detail_place
 
@@ -35,6 +35,7 @@ global_route: $(OUT)/5_1_global_route.odb
 detail_route: $(OUT)/5_2_detail_route.odb
 route_repair: $(OUT)/5_3_route_repair.odb
 antenna_fix: $(OUT)/5_4_antenna_fix.odb
+close: $(OUT)/5_5_close.odb
 final: $(OUT)/6_final.odb timing
 gds: $(OUT)/6_final.gds
 
@@ -125,10 +126,22 @@ $(OUT)/sums/5_4_antenna_fix.sum: FORCE
 $(OUT)/5_4_antenna_fix.odb: $(OUT)/sums/5_4_antenna_fix.sum $(OUT)/5_3_route_repair.odb
 	$(call stage,$(OPENROAD) flow/antenna_fix.tcl,5_4_antenna_fix)
 
+$(OUT)/sums/5_4_extract.sum: FORCE
+	$(call inputs_sum,flow/extract.tcl)
+
+$(OUT)/5_4_antenna_fix.spef: $(OUT)/sums/5_4_extract.sum $(OUT)/5_4_antenna_fix.odb
+	$(call stage,$(OPENROAD) flow/extract.tcl,5_4_extract)
+
+$(OUT)/sums/5_5_close.sum: FORCE
+	$(call inputs_sum,flow/close.tcl flow/eco.tcl flow/reroute.tcl)
+
+$(OUT)/5_5_close.odb: $(OUT)/sums/5_5_close.sum $(OUT)/5_4_antenna_fix.spef
+	$(call stage,$(OPENROAD) flow/close.tcl,5_5_close)
+
 $(OUT)/sums/6_final.sum: FORCE
 	$(call inputs_sum,flow/final.tcl flow/clock_report.tcl)
 
-$(OUT)/6_final.odb: $(OUT)/sums/6_final.sum $(OUT)/5_4_antenna_fix.odb
+$(OUT)/6_final.odb: $(OUT)/sums/6_final.sum $(OUT)/5_5_close.odb
 	$(call stage,$(OPENROAD) flow/final.tcl,6_final)
 
 # final timing in its own session for each mode and corner (MODE_CORNER, or MODE_CORNER_PERIOD for another clk)

@@ -1,23 +1,14 @@
-# timing ECO rounds, each on a copy of the previous round's database (the first on the base's), with
-# its own setup margin: round 1 sized at the route margin of 0.05 ns and reached +0.057 ns on its
-# placement estimates, while its extraction read -0.016 ns on that path, so round 2 adds 0.1 ns.
-# Sizing alone ended round 2 at -0.024 ns on a data pin behind a 190 fF net (1.26 ns edge), so
-# round 3 also buffers data pins that miss the margin behind an edge over 0.3 ns
+# timing ECO rounds, each on a copy of the previous round's database (the first on the base's). The
+# margins come from the five rounds on run 08: sizing at the 0.05 ns route margin met its estimates
+# but read -0.016 ns on the extraction, so setup takes 0.15 ns; the SRAM nets, drawn afresh in every
+# round, left g_bank[2]/B_ADDR[0] at -0.043 ns of hold where the estimate read none, so hold is
+# repaired to 0.05 ns; and they left fanout29415 at 300.2 fF of its 300 fF limit, so drivers within
+# 10% of a limit on the extraction are sized up
 ECO_DIR := build/eco
-ECO_ROUNDS := 1 2 3 4 5
-ECO_SETUP_MARGIN_1 := 0.05
-ECO_SETUP_MARGIN_2 := 0.15
-ECO_SETUP_MARGIN_3 := 0.15
-ECO_ENDPOINT_SLEW_3 := 0.3
-# round 3's SRAM nets, drawn afresh, left g_bank[2]/B_ADDR[0] at -0.043 ns of hold at the fast
-# corner, where the round's estimate before routing read none; round 4 repairs hold to 0.05 ns
-ECO_SETUP_MARGIN_4 := 0.0
-ECO_HOLD_MARGIN_4 := 0.05
-# round 4's SRAM nets, drawn afresh, left fanout29415 at 300.2 fF of its 300 fF limit, so round 5
-# sizes up drivers within 10% of a limit on the extraction and keeps round 4's hold margin
-ECO_SETUP_MARGIN_5 := 0.0
-ECO_HOLD_MARGIN_5 := 0.05
-ECO_OVERLOAD_MARGIN_5 := 10
+ECO_ROUNDS := 1
+ECO_SETUP_MARGIN_1 := 0.15
+ECO_HOLD_MARGIN_1 := 0.05
+ECO_OVERLOAD_MARGIN_1 := 10
 ECO_BASE ?= build/flow
 ECO_OUT := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 ECO_CORNERS := slow fast
@@ -40,7 +31,7 @@ $(ECO_DIR)/round$(1)/start.%.spef: $(2)/6_final.%.spef
 
 $(ECO_DIR)/round$(1)/sums/round.sum: FORCE
 	@mkdir -p $(ECO_DIR)/round$(1)/sums
-	@sum=$$$$({ sha256sum eco/round.tcl flow/reroute.tcl flow/load.tcl flow/config.tcl constraints/func.sdc; \
+	@sum=$$$$({ sha256sum eco/round.tcl flow/eco.tcl flow/reroute.tcl flow/load.tcl flow/config.tcl constraints/func.sdc; \
 		echo margin $(ECO_SETUP_MARGIN_$(1)) $(ECO_ENDPOINT_SLEW_$(1)) $(ECO_HOLD_MARGIN_$(1)) $(ECO_OVERLOAD_MARGIN_$(1)); } | sha256sum | cut -c1-64); \
 	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo $$$$sum > $$@; fi
 

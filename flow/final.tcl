@@ -1,6 +1,6 @@
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage 5_4_antenna_fix.odb
+load_stage 5_5_close.odb
 
 # fill cells only, since the kit's decap cells break M1.b
 filler_placement $fill_cells
