@@ -19,7 +19,7 @@ define stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
 endef
 
-.PHONY: ci test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route route_repair antenna_fix final timing gds flow ci-flow check-flow check-floorplan early image clean-flow
+.PHONY: ci survivors test-model test-signoff synth floorplan scan pdn place resize detail_place cts global_route detail_route route_repair antenna_fix final timing gds flow ci-flow check-flow check-floorplan early image clean-flow
 
 flow: detail_place
 
@@ -181,13 +181,20 @@ test-model:
 test-signoff:
 	signoff run signoff/stap.toml --only lock,design,bench,mutants,coverage -j 6
 
+# proofs that the two mutants which survive the sign-off's draw change no output, each beside a
+# run on a broken copy that must fail
+survivors:
+	FORMAL_DIR=build/formal tests/formal/run.sh
+
 ci:
 	@mkdir -p build; status=0; \
 	$(MAKE) --no-print-directory test-signoff > build/ci-signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) --no-print-directory survivors > build/ci-survivors.log 2>&1 & survivors_job=$$!; \
 	$(MAKE) --no-print-directory test-model || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$signoff_job || status=1; \
-	cat build/ci-signoff.log; \
+	wait $$survivors_job || status=1; \
+	cat build/ci-signoff.log build/ci-survivors.log; \
 	exit $$status
 
 # the whole sign-off from a clean build folder: the base layout to GDS and its views, the timing ECO

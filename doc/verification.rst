@@ -289,8 +289,26 @@ cycles of the gating table, and the R store asserts that no read select is
 set in a cycle that follows no read. They hold in every run on the RTL. The
 mutants check draws and simulates its mutants without the RTL's assertions,
 so they do not catch the two survivors either (mutant run on the commit that
-added them: 28 of 30 and 20 of 20, the same two survivors). The two stay
-listed as weaknesses of the testbench.
+added them: 28 of 30 and 20 of 20, the same two survivors).
+
+``make survivors`` proves both survivors equal to the original design on
+every output in every cycle after reset, for every input sequence, by
+unbounded proofs on single units with SymbiYosys (k-induction with Z3, or
+ABC's PDR), joined by an argument over cycles that is written out beside the
+proofs (``tests/formal``). For the R store, the read data of the mutant
+equals the original's in every cycle that follows a read by two cycles, and
+the rotator's outputs do not depend on the read data in any other cycle.
+For the weight gate, two weight units behind the project's clock gate, one
+with the enable of the RTL and one held open, give the same outputs, given
+that the array's set_done pulses are at least 80 cycles apart and that the
+weight unit is idle whenever STATUS.WEIGHT_BUSY is low, which are proved on
+their own. Each proof has a negative run on a broken copy (read select never
+set, enable without set_done, a busy bound one cycle short, set_done after
+every write) that must fail, and does. No test through the ports can catch
+either survivor, so they stay survivors of the mutants check. What the proofs
+leave out (the rotator built with four multipliers only, the kit's gate cell
+by a functional model, the joining argument checked by no tool) is listed
+with them.
 
 Each kind of check was seen to fail on a deliberately broken stand-in for
 ``stap_top``: in_ready high after a transfer, one output bit flipped, output

@@ -153,9 +153,11 @@ Open, and weaknesses:
   enable beside its gate is on the branch `gate-enable` (run 11): built from
   an empty build folder, it misses 136 MHz by 0.018 ns in the flow's timing
   on a port register to the chirp controller, so it is not on this line.
-- Two mutants survive (a read-select qualifier in the R store and the weight
-  group's clock-gate enable held open); both change only idle toggling, as
-  `doc/verification.rst` explains.
+- Two mutants survive the sign-off's draw (a read-select qualifier in the R
+  store and the weight group's clock-gate enable held open). `make survivors`
+  proves that neither changes any output in any cycle (unit proofs joined by
+  a written argument, `tests/formal/README.rst`), so no port test can catch
+  them and they stay survivors of the mutants check.
 - Seen in run 12 and not followed up: the electrical check's worst fanout
   differs between the two revisions on an unchanged net, and the sign-off's
   frozen check counts added and moved cells differently from the budget
@@ -175,7 +177,7 @@ Make `build` a link to a folder outside the checkout (for example under
     make ci
 
 It runs the model's unit tests and checks the committed vectors against the
-model, runs
+model, runs the survivor proofs (`make survivors`), runs
 `signoff run signoff/stap.toml --only lock,design,bench,mutants,coverage`,
 and runs the flow through global placement followed by its constraint, macro and supply checks
 (`flow/check.tcl`), the floorplan and scan check
