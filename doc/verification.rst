@@ -312,6 +312,23 @@ values, gave the same value on every output at every edge of clk and cfg_clk
 changes no output does not finish on this design within its time limit, so all
 four stay survivors.
 
+``make survivors`` proves the first two survivors equal to the original
+design on every output in every cycle after reset, for every input sequence,
+by unbounded proofs on single units with SymbiYosys (k-induction with Z3, or
+ABC's PDR), joined by an argument over cycles that is written out beside the
+proofs (``tests/formal``). For the R store, the read data of the mutant
+equals the original's in every cycle that follows a read by two cycles, and
+the rotator's outputs do not depend on the read data in any other cycle. For
+the weight gate, a proof on the top level with seven units cut out shows that
+``weight_open`` is high whenever frame_start, swap, set_done or
+STATUS.WEIGHT_BUSY is, and two weight units behind the project's clock gate,
+one with that enable and one held open, give the same outputs, given that the
+array's set_done pulses are at least 80 cycles apart and that the weight unit
+is idle whenever STATUS.WEIGHT_BUSY is low, which are proved on their own.
+Each proof has a negative run on a broken copy that must fail, and does. The
+third and fourth survivors have no proof and rest on the reasoning and the
+simulation above.
+
 Three of the rules are also written as assertions in the RTL. The R store
 asserts that no read select is set in a cycle that follows no read, the top
 level asserts in every cycle out of reset that each gate's enable register is

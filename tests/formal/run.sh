@@ -30,7 +30,7 @@ done
 enable_module() {
   local line
   line=$(grep -m1 '^ *assign weight_enable = ' "$1") || return 1
-  echo "module $2 (input logic clk_rst_n, frame_start, swap, array_busy, set_done, weight_busy, output logic weight_enable);"
+  echo "module $2 (input logic clk_rst_n, weight_open, output logic weight_enable);"
   echo "$line"
   echo "endmodule"
 }
@@ -40,9 +40,18 @@ if ! enable_module "$root/rtl/stap_top.sv" weight_enable_original > "$work/src/w
   exit 1
 fi
 
-for name in weight_gate_open weight_gate_no_done; do
+for name in weight_gate_open weight_gate_closed; do
   if ! enable_module "$work/src/$name/rtl/stap_top.sv" weight_enable_mutant > "$work/src/$name/weight_enable.sv"; then
     echo "FAIL  no weight_enable assignment in the $name copy"
+    exit 1
+  fi
+done
+
+# SRAM views of the kit, read only for the ports of the macros in the top level proof
+sram_views=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+for view in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
+  if ! cp "$sram_views/$view.v" "$work/src/"; then
+    echo "FAIL  no $view.v in $sram_views"
     exit 1
   fi
 done
@@ -72,7 +81,7 @@ run() {
   fi
 }
 
-for job in rstore_read rotator_read weights_control qrd_spacing weights_gate; do
+for job in rstore_read rotator_read weights_control qrd_spacing weights_open weights_gate; do
   run "$job" proof PASS
   run "$job" negative FAIL
 done

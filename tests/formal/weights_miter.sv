@@ -5,7 +5,7 @@ module weights_miter (
   input  logic        frame_start,
   input  logic        set_done,
   input  logic        swap,
-  input  logic        array_busy,
+  input  logic        weight_open,
   input  logic [31:0] rs_data,
   input  logic [16:0] rs_recip_mantissa,
   input  logic [3:0]  rs_recip_exponent,
@@ -17,18 +17,17 @@ module weights_miter (
   logic [2:0]   rs_row        [2];
   logic [2:0]   rs_column     [2];
   logic         weight_busy   [2];
+  logic         busy_next     [2];
   logic         pending_valid [2];
   logic [223:0] weights       [2];
 
   // gate enable of the top level, as written there and as the mutant writes it
   weight_enable_original original_enable (
-    .clk_rst_n(rst_n), .frame_start(frame_start), .swap(swap), .array_busy(array_busy),
-    .set_done(set_done), .weight_busy(weight_busy[0]), .weight_enable(weight_enable[0])
+    .clk_rst_n(rst_n), .weight_open(weight_open), .weight_enable(weight_enable[0])
   );
 
   weight_enable_mutant mutant_enable (
-    .clk_rst_n(rst_n), .frame_start(frame_start), .swap(swap), .array_busy(array_busy),
-    .set_done(set_done), .weight_busy(weight_busy[1]), .weight_enable(weight_enable[1])
+    .clk_rst_n(rst_n), .weight_open(weight_open), .weight_enable(weight_enable[1])
   );
 
   for (genvar k = 0; k < 2; k++) begin : g_copy
@@ -44,14 +43,14 @@ module weights_miter (
     .clk(weight_clk[0]), .rst_n(rst_n), .frame_start(frame_start), .solve_start(set_done),
     .rs_row(rs_row[0]), .rs_column(rs_column[0]), .rs_data(rs_data),
     .rs_recip_mantissa(rs_recip_mantissa), .rs_recip_exponent(rs_recip_exponent), .rs_recip_zero(rs_recip_zero),
-    .swap(swap), .busy(weight_busy[0]), .pending_valid(pending_valid[0]), .weights(weights[0])
+    .swap(swap), .busy(weight_busy[0]), .busy_next(busy_next[0]), .pending_valid(pending_valid[0]), .weights(weights[0])
   );
 
   stap_weights mutant (
     .clk(weight_clk[1]), .rst_n(rst_n), .frame_start(frame_start), .solve_start(set_done),
     .rs_row(rs_row[1]), .rs_column(rs_column[1]), .rs_data(rs_data),
     .rs_recip_mantissa(rs_recip_mantissa), .rs_recip_exponent(rs_recip_exponent), .rs_recip_zero(rs_recip_zero),
-    .swap(swap), .busy(weight_busy[1]), .pending_valid(pending_valid[1]), .weights(weights[1])
+    .swap(swap), .busy(weight_busy[1]), .busy_next(busy_next[1]), .pending_valid(pending_valid[1]), .weights(weights[1])
   );
 
   // one power-up state for both copies, reset in the first cycle
@@ -120,6 +119,13 @@ module weights_miter (
     end
   end
 
+  // The open register of the top level is high in every cycle out of reset in which a flag that
+  // the weight unit reads is high, and it may be high in any other cycle.
+  always_comb begin
+    if (rst_n && (frame_start || swap || set_done || weight_busy[0]))
+      assume (weight_open);
+  end
+
   // The array reports set_done at least 80 cycles apart and a solve keeps busy high for at most
   // 79, so no solve starts while one is busy. The idle state of a unit that is not busy is
   // proved for one unit on its own under the same rule.
@@ -139,6 +145,7 @@ module weights_miter (
     assert (rs_row[0] == rs_row[1]);
     assert (rs_column[0] == rs_column[1]);
     assert (weight_busy[0] == weight_busy[1]);
+    assert (busy_next[0] == busy_next[1]);
     assert (pending_valid[0] == pending_valid[1]);
     assert (weights[0] == weights[1]);
   end
