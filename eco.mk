@@ -5,10 +5,16 @@
 # repaired to 0.05 ns; and they left fanout29415 at 300.2 fF of its 300 fF limit, so drivers within
 # 10% of a limit on the extraction are sized up
 ECO_DIR := build/eco
-ECO_ROUNDS := 1
+ECO_ROUNDS := 1 2
 ECO_SETUP_MARGIN_1 := 0.15
 ECO_HOLD_MARGIN_1 := 0.05
 ECO_OVERLOAD_MARGIN_1 := 10
+# round 1 met +0.118 ns on its estimates and left qrd.u_rotator.queue_cl[1][14] at -0.007 ns on the
+# extraction, behind an a221oi_1 (no larger size) driving 45 fF with a 0.95 ns edge; round 2 sizes
+# again from that extraction with the same margins
+ECO_SETUP_MARGIN_2 := 0.15
+ECO_HOLD_MARGIN_2 := 0.05
+ECO_OVERLOAD_MARGIN_2 := 10
 ECO_BASE ?= build/flow
 ECO_OUT := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 ECO_CORNERS := slow fast

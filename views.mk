@@ -14,10 +14,12 @@ $(1)/views/%: LOGS := $(1)/logs
 $(1)/views/stap_top.gds: $(1)/6_final.gds | $(1)/views
 	cp $$< $$@
 
-$(1)/views/stap_top_typ.spef: $(1)/6_final.spef | $(1)/views
+# the parasitics come out of the rule that writes the database, so the copies wait for it: under
+# make -j the corner models were once timed on the parasitics of the database before
+$(1)/views/stap_top_typ.spef: $(1)/6_final.spef $(1)/6_final.odb | $(1)/views
 	cp $$< $$@
 
-$(1)/views/stap_top_%.spef: $(1)/6_final.%.spef | $(1)/views
+$(1)/views/stap_top_%.spef: $(1)/6_final.%.spef $(1)/6_final.odb | $(1)/views
 	cp $$< $$@
 
 # the view scripts rerun when their inputs' content changes, not their dates

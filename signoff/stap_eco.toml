@@ -4,8 +4,8 @@ design = "design.json"
 # the last timing ECO round on the routed base, against the frozen netlist
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/eco/round5/6_final.odb"
-gds = "build/eco/round5/6_final.gds"
+odb = "build/eco/round2/6_final.odb"
+gds = "build/eco/round2/6_final.gds"
 
 [frozen]
 start = "build/flow/6_final.odb"
@@ -82,8 +82,8 @@ max = 7.042
 # hand-off views kept in the repository, against the ones built from this database
 [[rebuilt]]
 committed = "views/eco/stap_top.lef"
-built = "build/eco/round5/views/stap_top.lef"
+built = "build/eco/round2/views/stap_top.lef"
 
 [[rebuilt]]
 committed = "views/eco/stap_top_*.lib"
-built = "build/eco/round5/views/stap_top_*.lib"
+built = "build/eco/round2/views/stap_top_*.lib"
