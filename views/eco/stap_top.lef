@@ -14,7 +14,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  360.38 0 360.58 0.72 ;
+        RECT  513.98 0 514.18 0.72 ;
     END
   END cfg_ack
   PIN cfg_addr[0]
@@ -22,7 +22,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  290.78 0 290.98 0.72 ;
+        RECT  355.58 0 355.78 0.72 ;
     END
   END cfg_addr[0]
   PIN cfg_addr[1]
@@ -30,7 +30,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  293.18 0 293.38 0.72 ;
+        RECT  357.98 0 358.18 0.72 ;
     END
   END cfg_addr[1]
   PIN cfg_addr[2]
@@ -38,7 +38,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  295.58 0 295.78 0.72 ;
+        RECT  362.78 0 362.98 0.72 ;
     END
   END cfg_addr[2]
   PIN cfg_addr[3]
@@ -46,7 +46,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  245.18 0 245.38 0.72 ;
+        RECT  365.18 0 365.38 0.72 ;
     END
   END cfg_addr[3]
   PIN cfg_addr[4]
@@ -54,7 +54,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  230.78 0 230.98 0.72 ;
+        RECT  360.38 0 360.58 0.72 ;
     END
   END cfg_addr[4]
   PIN cfg_addr[5]
@@ -62,7 +62,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  233.18 0 233.38 0.72 ;
+        RECT  367.58 0 367.78 0.72 ;
     END
   END cfg_addr[5]
   PIN cfg_addr[6]
@@ -70,7 +70,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  228.38 0 228.58 0.72 ;
+        RECT  393.98 0 394.18 0.72 ;
     END
   END cfg_addr[6]
   PIN cfg_addr[7]
@@ -78,7 +78,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  225.98 0 226.18 0.72 ;
+        RECT  391.58 0 391.78 0.72 ;
     END
   END cfg_addr[7]
   PIN cfg_clk
@@ -86,7 +86,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  110.78 0 110.98 0.72 ;
+        RECT  108.38 0 108.58 0.72 ;
     END
   END cfg_clk
   PIN cfg_rdata[0]
@@ -94,7 +94,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  341.18 0 341.38 0.72 ;
+        RECT  612.38 0 612.58 0.72 ;
     END
   END cfg_rdata[0]
   PIN cfg_rdata[10]
@@ -102,7 +102,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  357.98 0 358.18 0.72 ;
+        RECT  698.78 0 698.98 0.72 ;
     END
   END cfg_rdata[10]
   PIN cfg_rdata[11]
@@ -110,7 +110,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  410.78 0 410.98 0.72 ;
+        RECT  684.38 0 684.58 0.72 ;
     END
   END cfg_rdata[11]
   PIN cfg_rdata[12]
@@ -118,7 +118,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  377.18 0 377.38 0.72 ;
+        RECT  691.58 0 691.78 0.72 ;
     END
   END cfg_rdata[12]
   PIN cfg_rdata[13]
@@ -126,7 +126,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  333.98 0 334.18 0.72 ;
+        RECT  557.18 0 557.38 0.72 ;
     END
   END cfg_rdata[13]
   PIN cfg_rdata[14]
@@ -134,7 +134,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  329.18 0 329.38 0.72 ;
+        RECT  554.78 0 554.98 0.72 ;
     END
   END cfg_rdata[14]
   PIN cfg_rdata[15]
@@ -142,7 +142,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  338.78 0 338.98 0.72 ;
+        RECT  549.98 0 550.18 0.72 ;
     END
   END cfg_rdata[15]
   PIN cfg_rdata[16]
@@ -150,7 +150,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  297.98 0 298.18 0.72 ;
+        RECT  504.38 0 504.58 0.72 ;
     END
   END cfg_rdata[16]
   PIN cfg_rdata[17]
@@ -158,7 +158,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  199.58 0 199.78 0.72 ;
+        RECT  501.98 0 502.18 0.72 ;
     END
   END cfg_rdata[17]
   PIN cfg_rdata[18]
@@ -166,7 +166,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  213.98 0 214.18 0.72 ;
+        RECT  480.38 0 480.58 0.72 ;
     END
   END cfg_rdata[18]
   PIN cfg_rdata[19]
@@ -174,7 +174,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  204.38 0 204.58 0.72 ;
+        RECT  499.58 0 499.78 0.72 ;
     END
   END cfg_rdata[19]
   PIN cfg_rdata[1]
@@ -182,7 +182,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  417.98 0 418.18 0.72 ;
+        RECT  569.18 0 569.38 0.72 ;
     END
   END cfg_rdata[1]
   PIN cfg_rdata[20]
@@ -190,7 +190,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  206.78 0 206.98 0.72 ;
+        RECT  482.78 0 482.98 0.72 ;
     END
   END cfg_rdata[20]
   PIN cfg_rdata[21]
@@ -198,7 +198,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  209.18 0 209.38 0.72 ;
+        RECT  489.98 0 490.18 0.72 ;
     END
   END cfg_rdata[21]
   PIN cfg_rdata[22]
@@ -206,7 +206,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  211.58 0 211.78 0.72 ;
+        RECT  492.38 0 492.58 0.72 ;
     END
   END cfg_rdata[22]
   PIN cfg_rdata[23]
@@ -214,7 +214,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  201.98 0 202.18 0.72 ;
+        RECT  497.18 0 497.38 0.72 ;
     END
   END cfg_rdata[23]
   PIN cfg_rdata[24]
@@ -222,7 +222,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  237.98 0 238.18 0.72 ;
+        RECT  494.78 0 494.98 0.72 ;
     END
   END cfg_rdata[24]
   PIN cfg_rdata[25]
@@ -230,7 +230,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  242.78 0 242.98 0.72 ;
+        RECT  511.58 0 511.78 0.72 ;
     END
   END cfg_rdata[25]
   PIN cfg_rdata[26]
@@ -238,7 +238,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  259.58 0 259.78 0.72 ;
+        RECT  485.18 0 485.38 0.72 ;
     END
   END cfg_rdata[26]
   PIN cfg_rdata[27]
@@ -246,7 +246,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  247.58 0 247.78 0.72 ;
+        RECT  509.18 0 509.38 0.72 ;
     END
   END cfg_rdata[27]
   PIN cfg_rdata[28]
@@ -254,7 +254,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  271.58 0 271.78 0.72 ;
+        RECT  506.78 0 506.98 0.72 ;
     END
   END cfg_rdata[28]
   PIN cfg_rdata[29]
@@ -262,7 +262,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  305.18 0 305.38 0.72 ;
+        RECT  578.78 0 578.98 0.72 ;
     END
   END cfg_rdata[29]
   PIN cfg_rdata[2]
@@ -270,7 +270,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  381.98 0 382.18 0.72 ;
+        RECT  619.58 0 619.78 0.72 ;
     END
   END cfg_rdata[2]
   PIN cfg_rdata[30]
@@ -278,7 +278,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  307.58 0 307.78 0.72 ;
+        RECT  559.58 0 559.78 0.72 ;
     END
   END cfg_rdata[30]
   PIN cfg_rdata[31]
@@ -286,7 +286,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  314.78 0 314.98 0.72 ;
+        RECT  573.98 0 574.18 0.72 ;
     END
   END cfg_rdata[31]
   PIN cfg_rdata[3]
@@ -294,7 +294,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  405.98 0 406.18 0.72 ;
+        RECT  621.98 0 622.18 0.72 ;
     END
   END cfg_rdata[3]
   PIN cfg_rdata[4]
@@ -302,7 +302,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  408.38 0 408.58 0.72 ;
+        RECT  588.38 0 588.58 0.72 ;
     END
   END cfg_rdata[4]
   PIN cfg_rdata[5]
@@ -310,7 +310,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  401.18 0 401.38 0.72 ;
+        RECT  696.38 0 696.58 0.72 ;
     END
   END cfg_rdata[5]
   PIN cfg_rdata[6]
@@ -318,7 +318,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  389.18 0 389.38 0.72 ;
+        RECT  686.78 0 686.98 0.72 ;
     END
   END cfg_rdata[6]
   PIN cfg_rdata[7]
@@ -326,7 +326,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  415.58 0 415.78 0.72 ;
+        RECT  693.98 0 694.18 0.72 ;
     END
   END cfg_rdata[7]
   PIN cfg_rdata[8]
@@ -334,7 +334,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  413.18 0 413.38 0.72 ;
+        RECT  701.18 0 701.38 0.72 ;
     END
   END cfg_rdata[8]
   PIN cfg_rdata[9]
@@ -342,7 +342,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  391.58 0 391.78 0.72 ;
+        RECT  689.18 0 689.38 0.72 ;
     END
   END cfg_rdata[9]
   PIN cfg_req
@@ -350,7 +350,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  343.58 0 343.78 0.72 ;
+        RECT  487.58 0 487.78 0.72 ;
     END
   END cfg_req
   PIN cfg_rst_n
@@ -358,7 +358,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  300.38 0 300.58 0.72 ;
+        RECT  516.38 0 516.58 0.72 ;
     END
   END cfg_rst_n
   PIN cfg_wdata[0]
@@ -366,7 +366,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  192.38 0 192.58 0.72 ;
+        RECT  410.78 0 410.98 0.72 ;
     END
   END cfg_wdata[0]
   PIN cfg_wdata[10]
@@ -374,7 +374,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  103.58 0 103.78 0.72 ;
+        RECT  105.98 0 106.18 0.72 ;
     END
   END cfg_wdata[10]
   PIN cfg_wdata[11]
@@ -382,7 +382,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  74.78 0 74.98 0.72 ;
+        RECT  53.18 0 53.38 0.72 ;
     END
   END cfg_wdata[11]
   PIN cfg_wdata[12]
@@ -390,7 +390,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  55.58 0 55.78 0.72 ;
+        RECT  96.38 0 96.58 0.72 ;
     END
   END cfg_wdata[12]
   PIN cfg_wdata[13]
@@ -398,7 +398,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  89.18 0 89.38 0.72 ;
+        RECT  57.98 0 58.18 0.72 ;
     END
   END cfg_wdata[13]
   PIN cfg_wdata[14]
@@ -406,7 +406,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  77.18 0 77.38 0.72 ;
+        RECT  69.98 0 70.18 0.72 ;
     END
   END cfg_wdata[14]
   PIN cfg_wdata[15]
@@ -414,7 +414,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  67.58 0 67.78 0.72 ;
+        RECT  81.98 0 82.18 0.72 ;
     END
   END cfg_wdata[15]
   PIN cfg_wdata[16]
@@ -422,7 +422,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  65.18 0 65.38 0.72 ;
+        RECT  98.78 0 98.98 0.72 ;
     END
   END cfg_wdata[16]
   PIN cfg_wdata[17]
@@ -430,7 +430,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  79.58 0 79.78 0.72 ;
+        RECT  103.58 0 103.78 0.72 ;
     END
   END cfg_wdata[17]
   PIN cfg_wdata[18]
@@ -438,7 +438,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  91.58 0 91.78 0.72 ;
+        RECT  84.38 0 84.58 0.72 ;
     END
   END cfg_wdata[18]
   PIN cfg_wdata[19]
@@ -446,7 +446,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  60.38 0 60.58 0.72 ;
+        RECT  62.78 0 62.98 0.72 ;
     END
   END cfg_wdata[19]
   PIN cfg_wdata[1]
@@ -454,7 +454,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  189.98 0 190.18 0.72 ;
+        RECT  434.78 0 434.98 0.72 ;
     END
   END cfg_wdata[1]
   PIN cfg_wdata[20]
@@ -462,7 +462,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  53.18 0 53.38 0.72 ;
+        RECT  101.18 0 101.38 0.72 ;
     END
   END cfg_wdata[20]
   PIN cfg_wdata[21]
@@ -470,7 +470,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  81.98 0 82.18 0.72 ;
+        RECT  86.78 0 86.98 0.72 ;
     END
   END cfg_wdata[21]
   PIN cfg_wdata[22]
@@ -486,7 +486,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  101.18 0 101.38 0.72 ;
+        RECT  65.18 0 65.38 0.72 ;
     END
   END cfg_wdata[23]
   PIN cfg_wdata[24]
@@ -494,7 +494,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  98.78 0 98.98 0.72 ;
+        RECT  89.18 0 89.38 0.72 ;
     END
   END cfg_wdata[24]
   PIN cfg_wdata[25]
@@ -502,7 +502,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  105.98 0 106.18 0.72 ;
+        RECT  67.58 0 67.78 0.72 ;
     END
   END cfg_wdata[25]
   PIN cfg_wdata[26]
@@ -510,7 +510,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  84.38 0 84.58 0.72 ;
+        RECT  79.58 0 79.78 0.72 ;
     END
   END cfg_wdata[26]
   PIN cfg_wdata[27]
@@ -518,7 +518,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  57.98 0 58.18 0.72 ;
+        RECT  91.58 0 91.78 0.72 ;
     END
   END cfg_wdata[27]
   PIN cfg_wdata[28]
@@ -526,7 +526,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  62.78 0 62.98 0.72 ;
+        RECT  72.38 0 72.58 0.72 ;
     END
   END cfg_wdata[28]
   PIN cfg_wdata[29]
@@ -534,7 +534,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  69.98 0 70.18 0.72 ;
+        RECT  74.78 0 74.98 0.72 ;
     END
   END cfg_wdata[29]
   PIN cfg_wdata[2]
@@ -542,7 +542,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  177.98 0 178.18 0.72 ;
+        RECT  384.38 0 384.58 0.72 ;
     END
   END cfg_wdata[2]
   PIN cfg_wdata[30]
@@ -550,7 +550,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  129.98 0 130.18 0.72 ;
+        RECT  319.58 0 319.78 0.72 ;
     END
   END cfg_wdata[30]
   PIN cfg_wdata[31]
@@ -558,7 +558,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  175.58 0 175.78 0.72 ;
+        RECT  338.78 0 338.98 0.72 ;
     END
   END cfg_wdata[31]
   PIN cfg_wdata[3]
@@ -566,7 +566,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  146.78 0 146.98 0.72 ;
+        RECT  437.18 0 437.38 0.72 ;
     END
   END cfg_wdata[3]
   PIN cfg_wdata[4]
@@ -574,7 +574,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  137.18 0 137.38 0.72 ;
+        RECT  429.98 0 430.18 0.72 ;
     END
   END cfg_wdata[4]
   PIN cfg_wdata[5]
@@ -582,7 +582,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  113.18 0 113.38 0.72 ;
+        RECT  427.58 0 427.78 0.72 ;
     END
   END cfg_wdata[5]
   PIN cfg_wdata[6]
@@ -590,7 +590,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  96.38 0 96.58 0.72 ;
+        RECT  55.58 0 55.78 0.72 ;
     END
   END cfg_wdata[6]
   PIN cfg_wdata[7]
@@ -606,7 +606,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  86.78 0 86.98 0.72 ;
+        RECT  60.38 0 60.58 0.72 ;
     END
   END cfg_wdata[8]
   PIN cfg_wdata[9]
@@ -614,7 +614,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  72.38 0 72.58 0.72 ;
+        RECT  77.18 0 77.38 0.72 ;
     END
   END cfg_wdata[9]
   PIN cfg_we
@@ -622,7 +622,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  273.98 0 274.18 0.72 ;
+        RECT  341.18 0 341.38 0.72 ;
     END
   END cfg_we
   PIN clk
@@ -646,7 +646,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 687.02 0.72 687.22 ;
+        RECT  0 642.92 0.72 643.12 ;
     END
   END in_bin[1]
   PIN in_bin[2]
@@ -654,7 +654,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 634.52 0.72 634.72 ;
+        RECT  0 684.92 0.72 685.12 ;
     END
   END in_bin[2]
   PIN in_bin[3]
@@ -662,7 +662,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 674.42 0.72 674.62 ;
+        RECT  0 613.52 0.72 613.72 ;
     END
   END in_bin[3]
   PIN in_bin[4]
@@ -670,7 +670,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 668.12 0.72 668.32 ;
+        RECT  0 640.82 0.72 641.02 ;
     END
   END in_bin[4]
   PIN in_bin[5]
@@ -678,7 +678,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 598.82 0.72 599.02 ;
+        RECT  0 682.82 0.72 683.02 ;
     END
   END in_bin[5]
   PIN in_bin[6]
@@ -686,7 +686,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 678.62 0.72 678.82 ;
+        RECT  0 657.62 0.72 657.82 ;
     END
   END in_bin[6]
   PIN in_bin[7]
@@ -694,7 +694,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 676.52 0.72 676.72 ;
+        RECT  0 611.42 0.72 611.62 ;
     END
   END in_bin[7]
   PIN in_bin[8]
@@ -702,7 +702,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 600.92 0.72 601.12 ;
+        RECT  0 674.42 0.72 674.62 ;
     END
   END in_bin[8]
   PIN in_chan[0]
@@ -710,7 +710,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 609.32 0.72 609.52 ;
+        RECT  0 680.72 0.72 680.92 ;
     END
   END in_chan[0]
   PIN in_chan[1]
@@ -718,7 +718,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 672.32 0.72 672.52 ;
+        RECT  0 636.62 0.72 636.82 ;
     END
   END in_chan[1]
   PIN in_data[0]
@@ -726,7 +726,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 680.72 0.72 680.92 ;
+        RECT  0 609.32 0.72 609.52 ;
     END
   END in_data[0]
   PIN in_data[10]
@@ -734,7 +734,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 628.22 0.72 628.42 ;
+        RECT  0 598.82 0.72 599.02 ;
     END
   END in_data[10]
   PIN in_data[11]
@@ -742,7 +742,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 607.22 0.72 607.42 ;
+        RECT  0 634.52 0.72 634.72 ;
     END
   END in_data[11]
   PIN in_data[12]
@@ -750,7 +750,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 645.02 0.72 645.22 ;
+        RECT  0 653.42 0.72 653.62 ;
     END
   END in_data[12]
   PIN in_data[13]
@@ -758,7 +758,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 653.42 0.72 653.62 ;
+        RECT  0 607.22 0.72 607.42 ;
     END
   END in_data[13]
   PIN in_data[14]
@@ -766,7 +766,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 640.82 0.72 641.02 ;
+        RECT  0 632.42 0.72 632.62 ;
     END
   END in_data[14]
   PIN in_data[15]
@@ -774,7 +774,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 626.12 0.72 626.32 ;
+        RECT  0 600.92 0.72 601.12 ;
     END
   END in_data[15]
   PIN in_data[16]
@@ -782,7 +782,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 657.62 0.72 657.82 ;
+        RECT  0 649.22 0.72 649.42 ;
     END
   END in_data[16]
   PIN in_data[17]
@@ -790,7 +790,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 655.52 0.72 655.72 ;
+        RECT  0 630.32 0.72 630.52 ;
     END
   END in_data[17]
   PIN in_data[18]
@@ -798,7 +798,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 624.02 0.72 624.22 ;
+        RECT  0 678.62 0.72 678.82 ;
     END
   END in_data[18]
   PIN in_data[19]
@@ -806,7 +806,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 647.12 0.72 647.32 ;
+        RECT  0 668.12 0.72 668.32 ;
     END
   END in_data[19]
   PIN in_data[1]
@@ -814,7 +814,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 670.22 0.72 670.42 ;
+        RECT  0 628.22 0.72 628.42 ;
     END
   END in_data[1]
   PIN in_data[20]
@@ -822,7 +822,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 621.92 0.72 622.12 ;
+        RECT  0 666.02 0.72 666.22 ;
     END
   END in_data[20]
   PIN in_data[21]
@@ -830,7 +830,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 651.32 0.72 651.52 ;
+        RECT  0 645.02 0.72 645.22 ;
     END
   END in_data[21]
   PIN in_data[22]
@@ -838,7 +838,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 605.12 0.72 605.32 ;
+        RECT  0 626.12 0.72 626.32 ;
     END
   END in_data[22]
   PIN in_data[23]
@@ -846,7 +846,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 619.82 0.72 620.02 ;
+        RECT  0 676.52 0.72 676.72 ;
     END
   END in_data[23]
   PIN in_data[24]
@@ -854,7 +854,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 636.62 0.72 636.82 ;
+        RECT  0 661.82 0.72 662.02 ;
     END
   END in_data[24]
   PIN in_data[25]
@@ -862,7 +862,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 649.22 0.72 649.42 ;
+        RECT  0 624.02 0.72 624.22 ;
     END
   END in_data[25]
   PIN in_data[26]
@@ -870,7 +870,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 632.42 0.72 632.62 ;
+        RECT  0 659.72 0.72 659.92 ;
     END
   END in_data[26]
   PIN in_data[27]
@@ -878,7 +878,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 684.92 0.72 685.12 ;
+        RECT  0 687.02 0.72 687.22 ;
     END
   END in_data[27]
   PIN in_data[28]
@@ -886,7 +886,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 617.72 0.72 617.92 ;
+        RECT  0 621.92 0.72 622.12 ;
     END
   END in_data[28]
   PIN in_data[29]
@@ -894,7 +894,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 663.92 0.72 664.12 ;
+        RECT  0 670.22 0.72 670.42 ;
     END
   END in_data[29]
   PIN in_data[2]
@@ -902,7 +902,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 682.82 0.72 683.02 ;
+        RECT  0 655.52 0.72 655.72 ;
     END
   END in_data[2]
   PIN in_data[30]
@@ -910,7 +910,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 630.32 0.72 630.52 ;
+        RECT  0 638.72 0.72 638.92 ;
     END
   END in_data[30]
   PIN in_data[31]
@@ -918,7 +918,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 615.62 0.72 615.82 ;
+        RECT  0 619.82 0.72 620.02 ;
     END
   END in_data[31]
   PIN in_data[3]
@@ -926,7 +926,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 661.82 0.72 662.02 ;
+        RECT  0 605.12 0.72 605.32 ;
     END
   END in_data[3]
   PIN in_data[4]
@@ -934,7 +934,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 659.72 0.72 659.92 ;
+        RECT  0 651.32 0.72 651.52 ;
     END
   END in_data[4]
   PIN in_data[5]
@@ -942,7 +942,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 642.92 0.72 643.12 ;
+        RECT  0 689.12 0.72 689.32 ;
     END
   END in_data[5]
   PIN in_data[6]
@@ -950,7 +950,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 613.52 0.72 613.72 ;
+        RECT  0 617.72 0.72 617.92 ;
     END
   END in_data[6]
   PIN in_data[7]
@@ -958,7 +958,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 603.02 0.72 603.22 ;
+        RECT  0 663.92 0.72 664.12 ;
     END
   END in_data[7]
   PIN in_data[8]
@@ -966,7 +966,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 689.12 0.72 689.32 ;
+        RECT  0 647.12 0.72 647.32 ;
     END
   END in_data[8]
   PIN in_data[9]
@@ -974,7 +974,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 638.72 0.72 638.92 ;
+        RECT  0 603.02 0.72 603.22 ;
     END
   END in_data[9]
   PIN in_ready
@@ -982,7 +982,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 666.02 0.72 666.22 ;
+        RECT  0 615.62 0.72 615.82 ;
     END
   END in_ready
   PIN in_valid
@@ -990,7 +990,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 611.42 0.72 611.62 ;
+        RECT  0 672.32 0.72 672.52 ;
     END
   END in_valid
   PIN out_bin[0]
@@ -1350,7 +1350,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  477.98 0 478.18 0.72 ;
+        RECT  518.78 0 518.98 0.72 ;
     END
   END rst_n
   PIN scan_en
@@ -1358,7 +1358,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  127.58 0 127.78 0.72 ;
+        RECT  110.78 0 110.98 0.72 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1366,7 +1366,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  108.38 0 108.58 0.72 ;
+        RECT  113.18 0 113.38 0.72 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1382,7 +1382,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  132.38 0 132.58 0.72 ;
+        RECT  117.98 0 118.18 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1390,7 +1390,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  125.18 0 125.38 0.72 ;
+        RECT  120.38 0 120.58 0.72 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1398,7 +1398,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  117.98 0 118.18 0.72 ;
+        RECT  122.78 0 122.98 0.72 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1406,7 +1406,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  134.78 0 134.98 0.72 ;
+        RECT  125.18 0 125.38 0.72 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1414,7 +1414,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  120.38 0 120.58 0.72 ;
+        RECT  127.58 0 127.78 0.72 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1422,7 +1422,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  122.78 0 122.98 0.72 ;
+        RECT  129.98 0 130.18 0.72 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -1430,7 +1430,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2467.58 0 2467.78 0.72 ;
+        RECT  2119.58 0 2119.78 0.72 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1438,7 +1438,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2455.58 0 2455.78 0.72 ;
+        RECT  2109.98 0 2110.18 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1446,7 +1446,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2460.38 0 2460.58 0.72 ;
+        RECT  2107.58 0 2107.78 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1454,7 +1454,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2453.18 0 2453.38 0.72 ;
+        RECT  2112.38 0 2112.58 0.72 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1462,7 +1462,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2462.78 0 2462.98 0.72 ;
+        RECT  2105.18 0 2105.38 0.72 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1470,7 +1470,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2465.18 0 2465.38 0.72 ;
+        RECT  2102.78 0 2102.98 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1478,7 +1478,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2450.78 0 2450.98 0.72 ;
+        RECT  2117.18 0 2117.38 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1486,7 +1486,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2457.98 0 2458.18 0.72 ;
+        RECT  2114.78 0 2114.98 0.72 ;
     END
   END scan_out[7]
   PIN test_mode
@@ -1494,7 +1494,7 @@ MACRO stap_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  278.78 0 278.98 0.72 ;
+        RECT  530.78 0 530.98 0.72 ;
     END
   END test_mode
   PIN VDD
