@@ -4,8 +4,11 @@ Integration notes
 The block is delivered in two revisions from one frozen netlist: the base,
 signed off with clk at 136 MHz (7.353 ns), and the 142 MHz revision (7.042 ns),
 which timing ECO rounds make from the base's routed database without a change
-of function and which is signed off too (run 12, release 1.0). Both have the same outline, pins, macros, power grid, clock gates
-and clock tree structure, so the chip top places either one in the same slot.
+of function and which is signed off too. Both have the same outline, pins,
+macros, power grid, clock gates and clock tree structure, so the chip top
+places either one in the same slot. The databases described here are run
+13's, with the registered root-gate enables; release 1.0 (run 12) holds the
+databases of the RTL before that change, with the same outline and pins.
 Figures come from the routed database of the run named with each one, and a
 figure that rests on an estimate says so.
 
@@ -13,7 +16,7 @@ Views
 -----
 
 ``make views`` writes the base's views to ``build/flow/views`` and
-``make views-eco`` the revision's to ``build/eco/round5/views``, each from its
+``make views-eco`` the revision's to ``build/eco/round2/views``, each from its
 final database. The LEF abstract and the three Liberty models of each revision
 are kept in the repository under ``views/base`` and ``views/eco``, and the
 sign-off checks that they equal the ones built from the databases.
@@ -61,6 +64,10 @@ west edge and leave on the east. The register port, both clocks, both resets,
 the scan pins and test_mode are on the south edge, with clk at its middle.
 Signal pins are on Metal2 (south edge) and Metal3 (west and east edges). The
 block uses the routing layers up to Metal5 and TopMetal1 for its supply.
+Each pin keeps its edge and layer from release 1.0, but the pin placer follows
+the netlist, so 18 of the pins and buses in the table below sit at other
+positions along their edge than in release 1.0. The table is run 13's, from
+``views/base/stap_top.lef``.
 
 .. include:: pins.rst
 
@@ -77,8 +84,8 @@ above the die's south edge and every 150 um from there. The block's static
 IR drop is measured with the supply fed only where those straps cross the
 TopMetal1 pins of their net (``signoff/stap.sources.toml``, written by
 ``make ir-sources`` from a database of the frozen outline). Fed so, the
-block's static drop in run 08 was 0.20% on VDD (2.37 mV) and 0.07% on VSS
-(0.86 mV). A chip top
+block's static drop in run 13 was 0.19% on VDD (2.27 mV) and 0.09% on VSS
+(1.10 mV). A chip top
 with another strap pitch must measure the block again. The block's drop adds
 to the chip top's own.
 
@@ -100,19 +107,19 @@ at most 3.0 ns at every corner and mode:
      - earliest (ns)
      - clk port registers, mean (ns)
    * - slow
-     - 2.871
-     - 0.931
-     - 1.995
+     - 2.458
+     - 0.923
+     - 2.024
    * - typical
-     - 2.018
-     - 0.611
-     - 1.294
+     - 1.672
+     - 0.622
+     - 1.312
    * - fast
-     - 1.502
-     - 0.424
-     - 0.888
+     - 1.211
+     - 0.453
+     - 0.901
 
-The figures are run 08's, from ``make check-insertion`` (latest and
+The figures are run 13's, from ``make check-insertion`` (latest and
 earliest, without derates) and from the sign-off's port skew check (mean),
 and are the same in the func and shift modes.
 
@@ -153,20 +160,19 @@ SRAM pins and draws them again, because the router otherwise stops on an
 SRAM pin without access point, so the SRAM nets' wiring differs from the
 base's.
 
-Five rounds on run 08 (run 10) resized 36 cells and added 7 buffers, 11
-delay cells and 130 antenna diodes: 184 of 73,691 instances and 1,083.2 um2
-of cell area. Round 5 is signed off (run 12, ``SIGNOFF PASS stap_eco``):
-setup at 7.042 ns went from -0.230 ns on the base to +0.111 ns, hold at the
-fast corner is +0.047 ns, and the sign-off found the views in
-``views/eco`` equal to the ones built from round 5's database.
+Two rounds on run 13's base resized 63 cells and added 4 buffers, 4 delay
+cells and 46 antenna diodes, which is 117 of 73,890 instances and 602.4 um2
+of cell area. Round 2 is signed off (run 13, ``SIGNOFF PASS stap_eco: 31 passed``): setup at
+7.042 ns went from -0.123 ns (flow timing) on the base to +0.082 ns, hold at the fast
+corner is +0.026 ns, and the sign-off found the views in ``views/eco`` equal
+to the ones built from round 2's database.
 
-The clock insertion of round 5 (``make check-insertion`` on its database,
-run 12) is 2.853 ns at most at the slow corner, 2.006 ns at the typical and
-1.493 ns at the fast corner, in both modes, within 0.02 ns of the base's,
-and its clk port registers' mean arrival is 1.992 ns at the slow corner
+The clock insertion of round 2 (``make check-insertion`` on its database,
+run 13) is 2.460 ns at most at the slow corner, 1.673 ns at the typical and
+1.211 ns at the fast corner, in both modes, within 0.002 ns of the base's,
+and its clk port registers' mean arrival is 2.024 ns at the slow corner
 (sign-off, port skew). The clock nets into the SRAMs were drawn again in
 every round, so these figures are the revision's own, not the base's. The
 outline, pins and power grid are the base's, so the pin table, the supply
-pins and the strap plan above hold
-for the revision, and the chip top times it with its own views and SDC
-(``build/eco/round5/views``, clk at 7.042 ns).
+pins and the strap plan above hold for the revision, and the chip top times
+it with its own views and SDC (``build/eco/round2/views``, clk at 7.042 ns).

@@ -580,21 +580,27 @@ by the insertion check:
    * - level
      - budget (ns)
      - run 08, slow corner (ns)
+     - run 13, slow corner (ns)
    * - input buffer and root gate
      - 0.40
      - 0.376
+     - 0.377
    * - trunk, from the root gate to the tap
      - 1.10
      - 1.055
+     - 1.137
    * - local levels, from the tap to the register
      - 1.45
      - 1.441
+     - 0.945
    * - total
      - 2.95
      - 2.871
+     - 2.458
    * - margin to the specification's 3.0 ns
      - 0.05
      - 0.129
+     - 0.542
 
 The trunk has nine sg13g2_buf_16 stages about 230 um apart. At the typical
 and fast corners the same sink is reached at 2.018 ns and 1.502 ns, and both
@@ -602,8 +608,12 @@ modes give the same figures, since the shift mode only opens the gates. The
 port registers hang on branches of their own behind delay chains that hold
 them within 0.5 ns of their mean, so on their paths the insertion check
 counts up to 1.78 ns before the first gate; those paths end well before the
-latest sink. The chip top must budget the block at 2.87 ns as built, and
-any change to the tree is held to the 2.95 ns total.
+latest sink. In run 13, with the registered root-gate enables, the same sink
+takes 0.037 ns more than its level's budget in the trunk and 0.5 ns less in
+the local levels; the insertion check holds the total, which is 2.458 ns.
+The chip top must budget the block at the insertion of the release that it
+takes (2.87 ns for release 1.0, 2.46 ns for run 13's databases), and any
+change to the tree is held to the 2.95 ns total.
 
 cfg_clk runs at 50 MHz, asynchronous to clk. Only the held request copy and
 the held read data cross, as qualified data behind two-flop synchronizers on

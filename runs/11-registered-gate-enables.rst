@@ -79,3 +79,5 @@ Not done
 
 The sign-off, the own checks and the ECO rounds were not run on this build,
 and the base stays run 08 until this RTL meets 136 MHz and is signed off.
+Run 13 continues from this build folder with a closing stage and the ECO
+rounds, and signs off both revisions.

@@ -143,4 +143,13 @@ figures that the sign-off's record check compares, written by
      - 0 (drc 3 of 3 on both)
      - 1.36
      - 51.21% (base), 51.23% (round 5)
-
+   * - :doc:`13-gate-enable-closure`
+     - 3e07809 and eb95ddf (run 11 to the antenna stage, kept build folder)
+     - closing stage, two ECO rounds, GDS; SIGNOFF PASS for the base, SIGNOFF PASS for the revision
+     - +0.188 / 0.0 (base)
+     - +0.082 ns / 0.0 (round 2)
+     - +0.027 (base), +0.026 ns (round 2)
+     - 0
+     - 0 (drc 3 of 3 on both)
+     - 1.36
+     - 51.31% (base), 51.32% (round 2)
