@@ -6,9 +6,11 @@ signed off with clk at 136 MHz (7.353 ns), and the 142 MHz revision (7.042 ns),
 which timing ECO rounds make from the base's routed database without a change
 of function and which is signed off too. Both have the same outline, pins,
 macros, power grid, clock gates and clock tree structure, so the chip top
-places either one in the same slot. The databases described here are run
-13's, with the registered root-gate enables; release 1.0 (run 12) holds the
-databases of the RTL before that change, with the same outline and pins.
+places either one in the same slot. The databases described here are
+release 1.1's (commit 3e0aed2): run 13's, with the registered root-gate
+enables, signed off again and released in run 14. Release 1.0 (run 12)
+holds the databases of the RTL before that change, with the same outline
+and pin edges.
 Figures come from the routed database of the run named with each one, and a
 figure that rests on an estimate says so.
 

@@ -153,3 +153,13 @@ figures that the sign-off's record check compares, written by
      - 0 (drc 3 of 3 on both)
      - 1.36
      - 51.31% (base), 51.32% (round 2)
+   * - :doc:`14-release-1.1`
+     - b8eecc1 and 3e0aed2 (run 13's databases, reused by content sums)
+     - make signoff and release runs: SIGNOFF PASS for the base and for the revision; release 1.1
+     - +0.188 / 0.0 (base)
+     - +0.082 / 0.0 (round 2)
+     - +0.027 (base), +0.026 (round 2)
+     - 0
+     - 0 (drc 3 of 3 on both)
+     - 1.36
+     - 51.31% (base), 51.32% (round 2)

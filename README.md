@@ -14,12 +14,14 @@ timing ECO rounds.
 
 ## Status
 
-**Release 1.0 is commit 73a5b58**, with the root gate enables of the RTL of
-commit 4b126ca: both revisions signed off from one `make signoff` on a fresh
-clone (run 12) and `signoff run --release` passed on both (run 12's record,
-`runs/12-release-signoff.rst`). Main has moved on since: it now carries the
-registered root-gate enables, and its databases are run 13's, signed off as
-below but not yet released.
+**Release 1.1 is commit 3e0aed2.** It carries the registered root-gate
+enables (RTL of commit 7f43d9d) and run 13's databases. Both revisions were
+signed off from one `make signoff` on a fresh clone of main (run 14), and
+`signoff run --release` passed on both, lock and record included:
+`SIGNOFF PASS stap: 31 passed` and `SIGNOFF PASS stap_eco: 32 passed`
+(`runs/14-release-1.1.rst`). Release 1.0 (commit 73a5b58, run 12) holds
+the RTL before that change, with the same outline and pin edges and other
+pin positions along them.
 
 The RTL is complete at full size and frozen at commit 7809d0a, with the
 outline fixed at RTL freeze (core 2,602.08 x 1,735.02 um, die 2,642.40 x
@@ -31,30 +33,30 @@ run 04's worst path, which ended on the chirp gate's enable pin).
 
 **The 136 MHz base is signed off.** Run 11 built the registered enables from
 an empty build folder to GDS and missed 136 MHz by 0.018 ns; run 13 adds a
-closing stage on the routed database (`flow/close.tcl`) and ends in
-`SIGNOFF PASS stap: 30 passed`, lock included (`runs/13-signoff-base.txt`).
+closing stage on the routed database (`flow/close.tcl`) and meets it, and
+run 14's `make signoff` ends in `SIGNOFF PASS stap: 30 passed`, lock
+included (`runs/14-signoff-base.txt`).
 
 **The 142 MHz revision is signed off.** Two timing ECO rounds on run 13's
-base (`make eco`) end in `SIGNOFF PASS stap_eco: 31 passed`, lock included
-(`runs/13-signoff-eco.txt`): setup +0.082 ns at 7.042 ns, hold +0.026 ns,
-with 0.16% of the instances touched and 0.04% of cell area added, netlist,
-clock tree, ports, pins and outline unchanged from the base.
+base (`make eco`) end in `SIGNOFF PASS stap_eco: 31 passed` in the same
+`make signoff`, lock included (`runs/14-signoff-eco.txt`): setup +0.082 ns
+at 7.042 ns, hold +0.026 ns, with 0.16% of the instances touched and 0.04%
+of cell area added, netlist, clock tree, ports, pins and outline unchanged
+from the base.
 
-Run 13 ran `signoff run --record` on each configuration from a fresh clone
-of the branch that this line merged (commit 3e07809 for the base, eb95ddf for
-the revision, which adds only its views and change lists), with the locked files
-beside it, and the own checks and the change budget on the same build
-folder (`runs/13-gate-enable-closure.rst`). Synthesis to the antenna stage
-are run 11's, built from an empty build folder; the closing stage, the final
-stage, the rounds and the views were run on the kept build folder. `make
-signoff` as one target and `signoff run --release` have not been run on
-these databases.
+Run 14 reused every stage by its content sums, computed again on the clone:
+synthesis to the antenna stage are run 11's, built from an empty build
+folder, and the closing stage, the final stage, the rounds and the views
+are run 13's, built on that folder. The sign-off's figures came out equal to
+run 13's.
 
 ### 136 MHz base
 
-Figures from run 13's sign-off (`runs/13-signoff-base.txt`) and own checks
-(`runs/13-own-checks.txt`) on run 13's base database, commit 3e07809,
-unless a row names another run.
+Figures of release 1.1 from run 14's sign-off (`runs/14-signoff-base.txt`,
+`make signoff` at commit b8eecc1, and `runs/14-release-base.txt`, the
+release run at commit 3e0aed2) and own checks (`runs/14-make-signoff.txt`,
+with the corner figures in `runs/13-own-checks.txt`) on run 13's base
+database, unless a row names another run. Every figure equals run 13's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -80,15 +82,17 @@ unless a row names another run.
 | no unknown control output after reset | none | 0 unknowns | `make check-four-state` |
 | TopMetal2 shapes | none | 0 shapes | `make check-topmetal2` |
 | die area | at most 4.705 mm2 | 4.704 mm2 | `signoff` goals |
-| DRC, LVS | clean | clean (drc 3 of 3, 5,830 s; LVS 11 of 11) | `signoff` drc, lvs |
+| DRC, LVS | clean | clean (drc 3 of 3 in 5,521 s, and in 1,668 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | LEF and three Liberty models in `views/base`, equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included) | run 13 |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 14 |
 
 ### 142 MHz revision
 
-Figures from run 13's sign-off (`runs/13-signoff-eco.txt`) and own checks
-(`runs/13-own-checks.txt`) on ECO round 2 of run 13, commit eb95ddf,
-unless a row names another run.
+Figures of release 1.1 from run 14's sign-off (`runs/14-signoff-eco.txt`,
+`make signoff` at commit b8eecc1, and `runs/14-release-eco.txt`, the
+release run at commit 3e0aed2) and own checks (`runs/14-make-signoff.txt`,
+`runs/13-own-checks.txt`) on ECO round 2 of run 13, unless a row names
+another run. Every figure equals run 13's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -106,9 +110,9 @@ unless a row names another run.
 | idle power | at most 15% of full load | 1.462 mW, 1.8% of 80.59 mW at full load | `make check-idle-power` |
 | static IR drop | at most 3% per rail | 0.20% (2.38 mV) on VDD | `signoff` ir |
 | utilization, scan, TopMetal2 | as for the base | 51.32%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
-| DRC, LVS | clean | clean (drc 3 of 3, 5,445 s; LVS 11 of 11) | `signoff` drc, lvs |
+| DRC, LVS | clean | clean (drc 3 of 3 in 5,589 s, and in 1,767 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | round 2's LEF and three Liberty models in `views/eco`, equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included) | run 13 |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 14 |
 
 This block has one level, so flat timing across a hierarchy does not apply.
 
@@ -124,15 +128,18 @@ the routed database, the flow's own timing in one session a mode and
 corner, the project's own checks (`scripts/`, `checks.mk`), the hand-off
 views of both revisions (`views/base`, `views/eco`), the integration notes,
 the timing ECO rounds (`eco/`, `eco.mk`) with their change budget script,
-the proofs of two mutant survivors (`tests/formal`), and the sign-off of both
-revisions of run 13, recorded in `runs/signoff.csv`.
+the proofs of two mutant survivors (`tests/formal`), and the sign-off and
+release of both revisions (run 14, release 1.1), recorded in
+`runs/signoff.csv`.
 
 Open, and weaknesses:
 
-- Run 13's databases have not been through `make signoff` as one target,
-  nor `signoff run --release`, so they are not a release. Synthesis to the
-  antenna stage were built from an empty build folder (run 11); the closing
-  stage, the rounds and the views ran on the kept build folder.
+- Release 1.1 was not rebuilt from an empty build folder. Synthesis to the
+  antenna stage were (run 11); the closing stage, the rounds and the views
+  ran on that kept build folder (run 13), and run 14 reused them all.
+- The release runs' drc ran the kit's decks without its extra rules (the
+  sign-off leaves them out of a release of over 10,000 cells) and without
+  density, which is left to the chip top's fill.
 - The pin positions of run 13 differ from release 1.0's along the same edges
   and layers, because the pin placer follows the netlist, which the
   registered enables changed (integration notes, Outline and pins).
