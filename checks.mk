@@ -44,7 +44,12 @@ check-insertion:
 		CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(INSERTION_DIR) MODE=$$mode CORNER=$$corner \
 			$(OPENROAD) scripts/clock_insertion.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(clk insertion|FAIL|Error)' $$log || { tail -3 $$log; status=1; }; \
-	done; done; exit $$status
+	done; done; \
+	cat $(INSERTION_DIR)/*_*.log | awk '/^clk insertion [a-z]+ [a-z]+: / { runs++; sub(":", "", $$4); \
+		if ($$5 > worst) { worst = $$5; at = $$3 " " $$4 } } \
+		END { if (runs != 6) { print "clk insertion: " runs " of 6 mode and corner runs reported"; exit 1 } \
+		printf "clk insertion: %.3f ns at most (%s) over func and shift at slow, typ and fast, limit 3.0 ns\n", worst, at }' || status=1; \
+	exit $$status
 
 # four-state simulation of the synthesized netlist, since Icarus does not elaborate the RTL's constant functions
 FOUR_STATE_NETLIST ?= 1_synth.v
