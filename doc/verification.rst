@@ -325,9 +325,20 @@ STATUS.WEIGHT_BUSY is, and two weight units behind the project's clock gate,
 one with that enable and one held open, give the same outputs, given that the
 array's set_done pulses are at least 80 cycles apart and that the weight unit
 is idle whenever STATUS.WEIGHT_BUSY is low, which are proved on their own.
-Each proof has a negative run on a broken copy that must fail, and does. The
-third and fourth survivors have no proof and rest on the reasoning and the
-simulation above.
+Each proof has a negative run on a broken copy that must fail, and does.
+
+The fourth survivor, the set start in a frame start, is proved in the same
+way by three unit proofs. The chirp control's outputs are equal apart from
+the added set start, which comes only in a frame start cycle. Two copies of
+the array, one with the added set start, give equal outputs except the
+training half, which is equal whenever the training buffer is read. Two
+training buffers with their macros cut give equal macro accesses, and equal
+read data three cycles after their half selects agree. The argument that
+joins them needs the chirp gate to give an edge in each of the three cycles
+after a set start that no reset follows. That step rests on reasoning, since
+a run on the top level did not finish within 20 minutes, and it is the
+boundary of this proof. The third survivor has no proof and rests on the
+reasoning and the simulation above.
 
 Three of the rules are also written as assertions in the RTL. The R store
 asserts that no read select is set in a cycle that follows no read, the top

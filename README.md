@@ -63,7 +63,7 @@ database, unless a row names another run. Every figure equals run 13's.
 | throughput | 4,096 cycles per chirp | 4,096 (`bench_chirp_cycles`) | `signoff` bench, workload run |
 | cancellation depth, one interferer | at least 30 dB | 38.11 dB or more, chirps 4 to 9 | `signoff` bench, run `depth` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, synthesized and final netlists | `signoff` bench, gatesim |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output (`make survivors`) | `signoff` mutants |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output and a third within a stated boundary (`make survivors`, after the release) | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
 | equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL every register matched, 730 of 32,628 compare points (partial products) rest on the check's random runs | `signoff` equiv, rtl |
 | cells | about 31,000 planned; the specification's size limit of 62,000 | 58,319 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.360 mm2 of standard cells after routing | `signoff` size |
@@ -128,7 +128,7 @@ the routed database, the flow's own timing in one session a mode and
 corner, the project's own checks (`scripts/`, `checks.mk`), the hand-off
 views of both revisions (`views/base`, `views/eco`), the integration notes,
 the timing ECO rounds (`eco/`, `eco.mk`) with their change budget script,
-the proofs of two mutant survivors (`tests/formal`), and the sign-off and
+the proofs of mutant survivors (`tests/formal`, two in full and a third within a stated boundary), and the sign-off and
 release of both revisions (run 14, release 1.1), recorded in
 `runs/signoff.csv`.
 
@@ -161,11 +161,16 @@ Open, and weaknesses:
   the bar is 26). `make survivors` proves that two of them (a read-select
   qualifier in the R store and the weight group's clock gate held open)
   change no output in any cycle (unit proofs joined by a written argument,
-  `tests/formal/README.rst`). The other two (`busy_next` held high, which
-  opens three gates in nearly every cycle, and `set_start_next` without its
-  frame qualifier) have no proof; they rest on reasoning and on simulation
-  of a second copy beside the original (`doc/verification.rst`). No port
-  test can catch any of the four.
+  `tests/formal/README.rst`). On main after release 1.1 it also proves the third,
+  `set_start_next` without its frame qualifier, except one step of the
+  argument that joins its unit proofs: that the chirp gate gives an edge in
+  each of the three cycles after a set start, which rests on reasoning
+  because a run on the top level did not finish within 20 minutes. The
+  array miter of that proof starts both copies from one power-up state for
+  registers without reset. The fourth (`busy_next` held high, which opens
+  three gates in nearly every cycle) has no proof and rests on reasoning and
+  on simulation of a second copy beside the original
+  (`doc/verification.rst`). No port test can catch any of the four.
 - Seen in run 12 and not followed up: the electrical check's worst fanout
   differs between the two revisions on an unchanged net, and the sign-off's
   frozen check counts added and moved cells differently from the budget
