@@ -194,8 +194,8 @@ test-model:
 test-signoff:
 	signoff run signoff/stap.toml --only lock,design,bench,mutants,coverage -j 6
 
-# proofs that the two mutants which survive the sign-off's draw change no output, each beside a
-# run on a broken copy that must fail
+# proofs that mutants which survive the sign-off's draw change no output, each beside a run on a
+# broken copy that must fail
 survivors:
 	FORMAL_DIR=build/formal tests/formal/run.sh
 

@@ -337,7 +337,12 @@ read data three cycles after their half selects agree. The argument that
 joins them needs the chirp gate to give an edge in each of the three cycles
 after a set start that no reset follows. That step rests on reasoning, since
 a run on the top level did not finish within 20 minutes, and it is the
-boundary of this proof. The third survivor has no proof and rests on the
+boundary of this proof. For the third survivor, two pieces are proved. The array's outputs other
+than ``busy_next`` are unchanged and ``busy_next`` is high whenever the
+original's is, so each gate of the mutant opens in every cycle in which the
+original's opens. The weight unit behind a gate with any extra edges gives
+the outputs of one behind the original gate. The same proof for the array and
+for the chirp group is not done, so the third survivor rests on the
 reasoning and the simulation above.
 
 Three of the rules are also written as assertions in the RTL. The R store

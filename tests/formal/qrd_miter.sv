@@ -26,6 +26,13 @@ module qrd_miter
     assume (!(set_start && frame_start));
   end
 
+  // for the copy whose busy_next is held high no set start is added
+`ifdef BUSY_NEXT
+  always_comb begin
+    assume (!extra_start);
+  end
+`endif
+
   logic        train_read        [2];
   logic        train_read_next   [2];
   logic        train_half        [2];
@@ -309,7 +316,11 @@ module qrd_miter
     assert (!train_read[0] || train_half[0] == train_half[1]);
     assert (train_address[0] == train_address[1]);
     assert (busy[0] == busy[1]);
+`ifdef BUSY_NEXT
+    assert (!busy_next[0] || busy_next[1]);
+`else
     assert (busy_next[0] == busy_next[1]);
+`endif
     assert (set_done[0] == set_done[1]);
     assert (set_done_next[0] == set_done_next[1]);
     assert (rs_data[0] == rs_data[1]);

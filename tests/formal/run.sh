@@ -81,7 +81,7 @@ run() {
   fi
 }
 
-for job in rstore_read rotator_read weights_control qrd_spacing weights_open weights_gate chirp_set qrd_set train_half; do
+for job in rstore_read rotator_read weights_control qrd_spacing weights_open weights_gate chirp_set qrd_set train_half qrd_busy weights_extra; do
   run "$job" proof PASS
   run "$job" negative FAIL
 done

@@ -6,6 +6,7 @@ module weights_miter (
   input  logic        set_done,
   input  logic        swap,
   input  logic        weight_open,
+  input  logic        extra_open,
   input  logic [31:0] rs_data,
   input  logic [16:0] rs_recip_mantissa,
   input  logic [3:0]  rs_recip_exponent,
@@ -26,9 +27,16 @@ module weights_miter (
     .clk_rst_n(rst_n), .weight_open(weight_open), .weight_enable(weight_enable[0])
   );
 
+`ifdef EXTRA_EDGES
+  // the open register of the second copy is high in any further cycles
+  weight_enable_original extra_enable (
+    .clk_rst_n(rst_n), .weight_open(weight_open || extra_open), .weight_enable(weight_enable[1])
+  );
+`else
   weight_enable_mutant mutant_enable (
     .clk_rst_n(rst_n), .weight_open(weight_open), .weight_enable(weight_enable[1])
   );
+`endif
 
   for (genvar k = 0; k < 2; k++) begin : g_copy
     stap_clock_gate weight_gate (
@@ -39,14 +47,22 @@ module weights_miter (
     );
   end
 
+`ifdef PATCHED
+  stap_weights_mutant original (
+`else
   stap_weights original (
+`endif
     .clk(weight_clk[0]), .rst_n(rst_n), .frame_start(frame_start), .solve_start(set_done),
     .rs_row(rs_row[0]), .rs_column(rs_column[0]), .rs_data(rs_data),
     .rs_recip_mantissa(rs_recip_mantissa), .rs_recip_exponent(rs_recip_exponent), .rs_recip_zero(rs_recip_zero),
     .swap(swap), .busy(weight_busy[0]), .busy_next(busy_next[0]), .pending_valid(pending_valid[0]), .weights(weights[0])
   );
 
+`ifdef PATCHED
+  stap_weights_mutant mutant (
+`else
   stap_weights mutant (
+`endif
     .clk(weight_clk[1]), .rst_n(rst_n), .frame_start(frame_start), .solve_start(set_done),
     .rs_row(rs_row[1]), .rs_column(rs_column[1]), .rs_data(rs_data),
     .rs_recip_mantissa(rs_recip_mantissa), .rs_recip_exponent(rs_recip_exponent), .rs_recip_zero(rs_recip_zero),

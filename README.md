@@ -63,7 +63,7 @@ database, unless a row names another run. Every figure equals run 13's.
 | throughput | 4,096 cycles per chirp | 4,096 (`bench_chirp_cycles`) | `signoff` bench, workload run |
 | cancellation depth, one interferer | at least 30 dB | 38.11 dB or more, chirps 4 to 9 | `signoff` bench, run `depth` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, synthesized and final netlists | `signoff` bench, gatesim |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output and a third within a stated boundary (`make survivors`, after the release) | `signoff` mutants |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output, a third within a stated boundary and parts of the fourth (`make survivors`, after the release) | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
 | equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL every register matched, 730 of 32,628 compare points (partial products) rest on the check's random runs | `signoff` equiv, rtl |
 | cells | about 31,000 planned; the specification's size limit of 62,000 | 58,319 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.360 mm2 of standard cells after routing | `signoff` size |
@@ -167,10 +167,13 @@ Open, and weaknesses:
   each of the three cycles after a set start, which rests on reasoning
   because a run on the top level did not finish within 20 minutes. The
   array miter of that proof starts both copies from one power-up state for
-  registers without reset. The fourth (`busy_next` held high, which opens
-  three gates in nearly every cycle) has no proof and rests on reasoning and
-  on simulation of a second copy beside the original
-  (`doc/verification.rst`). No port test can catch any of the four.
+  registers without reset. For the fourth (`busy_next` held high, which
+  opens three gates in nearly every cycle), two pieces are proved: the
+  array's outputs are unchanged apart from `busy_next`, which only adds
+  cycles, and the weight group gives equal outputs with any extra clock
+  edges. The array and chirp groups with extra edges are not proved, so this
+  survivor rests on reasoning and on simulation of a second copy beside the
+  original (`doc/verification.rst`). No port test can catch any of the four.
 - Seen in run 12 and not followed up: the electrical check's worst fanout
   differs between the two revisions on an unchanged net, and the sign-off's
   frozen check counts added and moved cells differently from the budget
