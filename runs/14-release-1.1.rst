@@ -114,11 +114,86 @@ the kit's extra rules, as it does for a release of over 10,000 cells, and
 density, which the chip top's fill decides. It took under a third of its
 time in the ``make signoff`` run, as in run 12.
 
+Rebuild from an empty build folder
+----------------------------------
+
+To show that the committed files rebuild the released base, ``make gds``
+ran at 8 threads on a fresh clone of commit d2906a0 with an empty build
+folder, from 12:43 to 15:29 UTC (2 h 46 min), and rebuilt the released
+base to GDS. Every stage came out the same as the released build's. ``scripts/compare_builds.sh``
+writes each stage's database of both build folders as DEF and compares them
+with the stage logs, leaving out run times and the order in which the tree
+builder lists its roots. It was seen to fail against the build folder of
+release 1.0 (4_cts: 296,626 DEF lines and 8,670 log lines differ) and on a
+missing stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time from the empty folder (s)
+     - against the released build
+   * - 1_synth
+     - 139
+     - netlist byte for byte the same
+   * - 2_1_floorplan
+     - 26
+     - same
+   * - 2_2_scan
+     - 19
+     - same
+   * - 2_3_pdn
+     - 29
+     - same
+   * - 3_1_global_place
+     - 400
+     - same
+   * - 3_2_resize
+     - 114
+     - same
+   * - 3_3_detail_place
+     - 38
+     - same
+   * - 4_cts
+     - 237
+     - same
+   * - 5_1_global_route
+     - 1,022
+     - same
+   * - 5_2_detail_route
+     - 3,757
+     - same
+   * - 5_3_route_repair
+     - 1,749
+     - same
+   * - 5_4_antenna_fix
+     - 46
+     - same
+   * - 5_4_extract
+     - 40
+     - parasitics the same apart from the date line
+   * - 5_5_close
+     - 2,204
+     - same
+   * - 6_final
+     - 139
+     - same; the three corners' parasitics the same apart from the date line
+   * - 6_final_gds
+     - 17
+     - GDS of the same size, differing only in the date fields of its 348 library and structure headers
+
+The database files themselves differ in a few bytes at two stages (the
+floorplan and global route) while their DEF and logs are the same, so the
+comparison is made on the DEF. The GDS headers were compared by reading its
+records once with a short Python loop, which is not kept as a check, and
+the synthesized netlists with cmp.
+
 What was not done
 -----------------
 
-The flow was not run from an empty build folder for this release. Two of
-the four mutant survivors of this RTL still have no proof. The summary line
+The ECO rounds and the views were not rebuilt from an empty build folder.
+Two of the four mutant survivors of this RTL had no proof at the release
+(Verification). The summary line
 that ``make signoff`` printed for the insertion check was the last line of
 its output (the worst sink of the shift mode at the fast corner), not the
 largest insertion, which the check's log gives (2.458 ns at the slow corner

@@ -48,7 +48,8 @@ Run 14 reused every stage by its content sums, computed again on the clone:
 synthesis to the antenna stage are run 11's, built from an empty build
 folder, and the closing stage, the final stage, the rounds and the views
 are run 13's, built on that folder. The sign-off's figures came out equal to
-run 13's.
+run 13's. A rebuild of the base from an empty build folder in run 14 gave
+the same database at every stage.
 
 ### 136 MHz base
 
@@ -134,9 +135,11 @@ release of both revisions (run 14, release 1.1), recorded in
 
 Open, and weaknesses:
 
-- Release 1.1 was not rebuilt from an empty build folder. Synthesis to the
-  antenna stage were (run 11); the closing stage, the rounds and the views
-  ran on that kept build folder (run 13), and run 14 reused them all.
+- Release 1.1's ECO rounds and views were not rebuilt from an empty build
+  folder. Its base was: `make gds` from an empty folder at commit d2906a0
+  gave the same database as the released one at every stage, compared as
+  DEF and logs by `scripts/compare_builds.sh`, and a GDS that differs only
+  in its date fields (run 14).
 - The release runs' drc ran the kit's decks without its extra rules (the
   sign-off leaves them out of a release of over 10,000 cells) and without
   density, which is left to the chip top's fill.
@@ -202,8 +205,10 @@ database. Other targets: `make flow` (to detailed placement), `make gds` (to
 `build/flow/6_final.gds`, about three and a half hours at 8 threads), `make timing`
 (the flow's slack in one session a mode and corner), `make -k checks` (the
 project's own checks on `build/flow/6_final.odb`), `make ir-sources` (the
-IR-drop feed points, `signoff/stap.sources.toml`), `make image`, and
-`python3 model/gen_cases.py` (regenerates `tests/cases`). `make views`
+IR-drop feed points, `signoff/stap.sources.toml`), `make image`,
+`python3 model/gen_cases.py` (regenerates `tests/cases`), and
+`scripts/compare_builds.sh FIRST SECOND STAGE...` (the same stages of two
+build folders compared as DEF and logs). `make views`
 writes the base's hand-off views to `build/flow/views` and `make
 commit-views` copies the LEF and Liberty models into `views/base`; `make
 views-eco` and `make commit-views-eco` do the same for the revision. `make
