@@ -61,7 +61,7 @@ $(OUT)/1_synth.v: $(OUT)/sums/1_synth.sum
 	$(call stage,yosys -c flow/synth.tcl,1_synth)
 
 $(OUT)/sums/2_1_floorplan.sum: FORCE
-	$(call inputs_sum,flow/floorplan.tcl flow/load.tcl flow/config.tcl constraints/func.sdc)
+	$(call inputs_sum,flow/floorplan.tcl flow/pins.tcl constraints/pins.tsv flow/load.tcl flow/config.tcl constraints/func.sdc)
 
 $(OUT)/2_1_floorplan.odb: $(OUT)/sums/2_1_floorplan.sum $(OUT)/1_synth.v
 	$(call stage,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
@@ -79,7 +79,7 @@ $(OUT)/2_3_pdn.odb: $(OUT)/sums/2_3_pdn.sum $(OUT)/2_2_scan.odb
 	$(call stage,$(OPENROAD) flow/pdn.tcl,2_3_pdn)
 
 $(OUT)/sums/3_1_global_place.sum: FORCE
-	$(call inputs_sum,flow/global_place.tcl)
+	$(call inputs_sum,flow/global_place.tcl flow/spares.tcl)
 
 $(OUT)/3_1_global_place.odb: $(OUT)/sums/3_1_global_place.sum $(OUT)/2_3_pdn.odb
 	$(call stage,$(OPENROAD) flow/global_place.tcl,3_1_global_place)

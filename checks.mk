@@ -1,5 +1,5 @@
 CHECKS := build/checks
-OWN_CHECKS := check-scan check-insertion check-four-state check-utilization check-idle-power check-topmetal2
+OWN_CHECKS := check-scan check-insertion check-four-state check-utilization check-idle-power check-topmetal2 check-pins
 .PHONY: checks ir-sources $(OWN_CHECKS)
 
 # make -k checks runs every one; they judge the final database unless ODB is given on the command line
@@ -89,6 +89,14 @@ check-idle-power:
 	@timeout 900 $(POWER_DIR)/obj/power_window +idle +vcd=$(POWER_DIR)/idle.vcd > $(POWER_DIR)/idle.log 2>&1 || { tail -3 $(POWER_DIR)/idle.log; exit 1; }
 	@CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(POWER_DIR) $(OPENROAD) scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 		grep -E '^(busy|idle|Error)' $(POWER_DIR)/power.log || tail -3 $(POWER_DIR)/power.log; exit $$status
+
+# the abstract's pins against release 1.1's, which the pin plan was written from
+PIN_REFERENCE := 3e0aed2
+check-pins:
+	@mkdir -p $(CHECKS)
+	@git show $(PIN_REFERENCE):views/base/stap_top.lef > $(CHECKS)/release_1.1.lef || { echo "no abstract of release 1.1 at $(PIN_REFERENCE)"; exit 1; }
+	@python3 scripts/compare_pins.py $(CHECKS)/release_1.1.lef $(OUT)/views/stap_top.lef > $(CHECKS)/pins.log 2>&1; status=$$?; \
+		sed '$$d' $(CHECKS)/pins.log | head -5; tail -1 $(CHECKS)/pins.log; exit $$status
 
 # feed points for the sign-off drop analysis, where the chip top's TopMetal2 straps cross the TopMetal1 pins
 IR_SOURCES ?= signoff/stap.sources.toml

@@ -829,6 +829,77 @@ clocks, resets, scan pins and test_mode are on the south edge, with clk at
 its middle. Signals route on Metal2 to Metal5, with Metal1 left to the cells'
 pins and rails.
 
+From release 1.2 the pins are not placed by the pin placer, which follows the
+netlist. Each signal pin's edge, layer, position and size come from a pin
+plan (``constraints/pins.tsv``), written by ``scripts/pin_plan.py`` from
+release 1.1's abstract, and the floorplan creates the pins from it. A later
+netlist change therefore moves no pin under the chip top's routing.
+``scripts/compare_pins.py`` compares the pin shapes of two abstracts and fails
+on any pin that moved, changed size, or is missing or new.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in the base so that a late fix can be made in the
+metal layers only. They stand in clusters, each holding the set below. The
+clusters are shared out over 150 um bins of the core in proportion to the
+bins' placed logic cells, at 1% of the logic cells in all, and each stands at
+the mean place of its share of a bin's cells. Two more clusters stand beside
+each of the rotator, the boundary processor and the register port, which the
+late fixes of this block are most likely to touch. Detailed placement then
+legalizes them with the other cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - per cluster
+   * - sg13g2_inv_1
+     - inverter
+     - 2
+   * - sg13g2_nand2_1
+     - two-input NAND
+     - 2
+   * - sg13g2_nor2_1
+     - two-input NOR
+     - 2
+   * - sg13g2_a21oi_1
+     - AND-OR-invert
+     - 2
+   * - sg13g2_xor2_1
+     - XOR
+     - 1
+   * - sg13g2_mux2_1
+     - two-input multiplexer
+     - 1
+   * - sg13g2_buf_2, sg13g2_buf_8
+     - buffers of two drives
+     - 1 each
+   * - sg13g2_sdfrbpq_1
+     - scan flop
+     - 1
+   * - sg13g2_antennanp
+     - antenna diode
+     - 2
+
+A metal-only change can mend an antenna violation only by connecting a diode
+that is already placed, hence the diodes. Gate inputs are tied low, outputs
+are left open, and the gates, their tie cells and tie nets are dont_touch so
+that repair leaves them alone. The spare flops are not dont_touch, because
+the tree builder must connect their clock pins. Each spare flop is clocked by
+the clock net of the nearest clk scan flop and joins that flop's chain just
+ahead of it, with its D tied low and its reset tied high. The full-scan
+requirement and the scan check therefore hold for the spare flops without an
+exception, and no chain ends on one, since a flop with a tied D reads as a
+synchronizer's first stage. A spare flop is already a sink of the clock tree,
+so a metal-only change can use it with the tree frozen.
+
+With the core's 64,892 logic cells at global placement, run 15 placed 49
+clusters: 735 spare cells and 196 tie cells, 11,113 um2 in all, of which the
+spare flops take 3,112 um2. The utilization check counts them with the other
+cells.
+
 The grid has Metal1 rails, Metal5 stripes that cross the macros' Metal4
 supply pins, and TopMetal1 stripes, which are the block's supply pins. The
 block draws nothing on TopMetal2. The static IR drop is to be measured with

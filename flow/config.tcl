@@ -41,7 +41,6 @@ set macro_row_gap 80.0
 set macro_centre_gap 80.0
 set macro_halo 8.0
 set signal_layers {Metal2 Metal5}
-set pin_layers {Metal3 Metal2}
 set channel_region_type INCLUSIVE
 set tie_fanout 8
 # macro mask pins sit one bit column apart, so a tie serves fewer of them to keep its net short

@@ -112,7 +112,8 @@ proc repair_on_extraction {setup_margin hold_margin overload_margin endpoint_sle
 # no access point) on a net that the round had not touched, in every try; with the 147 nets of that
 # SRAM drawn afresh it passed that iteration, and with only the signal nets drawn afresh it stopped
 # there at g_bank[1]/A_CLK, so the clock nets into the SRAMs are drawn afresh too.
-proc destroy_macro_wires {} {
+set redraw_macro_nets 1
+proc macro_nets {} {
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -121,15 +122,41 @@ proc destroy_macro_wires {} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
         }
     }
+    return [dict keys $nets]
+}
+
+proc destroy_macro_wires {} {
+    set nets [macro_nets]
     set destroyed 0
-    foreach net [dict keys $nets] {
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr destroyed
         }
     }
-    puts "[dict size $nets] nets at SRAM pins, $destroyed routed wires removed"
+    puts "[llength $nets] nets at SRAM pins, $destroyed routed wires removed"
+}
+
+# every net whose wires the stage removes, with whether its pins changed and whether it reaches an SRAM,
+# so that the nets redrawn only for being at an SRAM can be counted
+proc write_redrawn {snapshot path} {
+    set changed [dict create]
+    foreach net [changed_nets $snapshot] { dict set changed $net 1 }
+    set macro_nets [dict create]
+    foreach net [macro_nets] { dict set macro_nets $net 1 }
+    set file [open $path w]
+    puts $file "net\tpins_changed\tat_sram\twired"
+    set unchanged 0
+    foreach net [lsort -unique [concat [dict keys $changed] [dict keys $macro_nets]]] {
+        set pins_changed [dict exists $changed $net]
+        set at_sram [dict exists $macro_nets $net]
+        set wired [expr {[$net getWire] ne "NULL"}]
+        puts $file "[$net getName]\t$pins_changed\t$at_sram\t$wired"
+        if {$at_sram && !$pins_changed && $wired && $::redraw_macro_nets} { incr unchanged }
+    }
+    close $file
+    puts "SRAM nets redrawn without a changed pin: $unchanged"
 }
 
 # the changed nets lose their wires and are drawn again; the global route covers every net, as in the
@@ -138,8 +165,9 @@ proc destroy_macro_wires {} {
 proc reroute_changes {snapshot prefix} {
     legalize_changes $snapshot
     write_db $::out/${prefix}_placed.odb
+    write_redrawn $snapshot $::out/reports/${prefix}_redrawn.tsv
     destroy_changed_wires $snapshot
-    destroy_macro_wires
+    if {$::redraw_macro_nets} { destroy_macro_wires }
     routing_layers
     global_route -congestion_iterations 100 -congestion_report_file $::out/reports/${prefix}_congestion.rpt
     route_and_repair_antennas $::out/reports/${prefix}_route_drc.rpt

@@ -140,12 +140,9 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 }
 puts "tie cells: $tie_count"
 
-# samples in on the west and out on the east beside the logic below the macros, the rest on the south
-set logic_top [expr {[lindex $row_boxes end 2] / double($dbu) - $macro_row_gap}]
-set_io_pin_constraint -pin_names [get_ports {in_*}] -region left:$core_y0-$logic_top
-set_io_pin_constraint -pin_names [get_ports {out_*}] -region right:$core_y0-$logic_top
-set_io_pin_constraint -pin_names [get_ports {cfg_* rst_n scan_* test_mode}] -region bottom:*
-place_ports
+# pins from the plan, so that they stay where the chip top routes to them whatever the netlist
+source flow/pins.tcl
+place_planned_pins constraints/pins.tsv
 
 # interface flops of each macro row (address, write data, read capture), found at most one gate away
 # from its macros' pins, belong to the channel below that row

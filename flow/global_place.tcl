@@ -1,11 +1,14 @@
 source flow/load.tcl
+source flow/spares.tcl
 load_stage 2_3_pdn.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use
 
-# a first pass without ports, then the ports where their logic went, then the real pass
+# a first pass without ports for the scan order, then the real pass
+# the first pass skips the ports as release 1.1's did, so that both passes start where release 1.1's
+# started and the cells land where they did there; with the ports in the first pass, timing-driven
+# placement left 444 endpoints at up to -2.2 ns after resizing, against release 1.1's 3
 global_placement -skip_io -density $place_density
-place_ports
 
 # scan chains by location within each clock, 0 to 6 on clk and 7 on cfg_clk
 proc clock_source {net} {
@@ -131,6 +134,8 @@ foreach region [$block getRegions] {
         $inst setLocation $x $y
     }
 }
+
+insert_spares [dict get $domains clk]
 
 estimate_parasitics -placement
 save_stage 3_1_global_place

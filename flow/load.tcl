@@ -139,12 +139,3 @@ proc hold_channels {} {
     set left [strayed_flops]
     if {[llength $left]} { error "[llength $left] interface flops stay outside their channels: [lmap entry $left { [lindex $entry 0] getName }]" }
 }
-
-# clk at the middle of the south edge, the rest within their edge constraints
-proc place_ports {} {
-    set block [ord::get_db_block]
-    set die_w [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
-    set clock_x [expr {round($die_w / 2.0 / 0.48) * 0.48}]
-    place_pin -pin_name clk -layer [lindex $::pin_layers 1] -location [list $clock_x 0] -pin_size {0.2 1.0} -force_to_die_boundary
-    place_pins -hor_layers [lindex $::pin_layers 0] -ver_layers [lindex $::pin_layers 1] -corner_avoidance 50 -min_distance 2
-}

@@ -13,10 +13,16 @@ set dbu [$block getDbUnitsPerMicron]
 # placed cells and macros over the core, fill and decap aside
 set cell_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + $area}]
+    }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
@@ -26,6 +32,6 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization %.2f%% against %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2" \
-    $utilization $utilization_limit $cell_area $macro_area $core_area]
+puts [format "utilization %.2f%% against %.1f%%: cells %.0f um2 (%d spare cells and their ties %.0f um2), macros %.0f um2, core %.0f um2" \
+    $utilization $utilization_limit $cell_area $spare_count $spare_area $macro_area $core_area]
 if {$utilization > $utilization_limit} { exit 1 }
