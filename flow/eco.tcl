@@ -107,12 +107,13 @@ proc repair_on_extraction {setup_margin hold_margin overload_margin endpoint_sle
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 2
 }
 
-# every net at an SRAM pin loses its wires as well and is drawn afresh. On run 08's database
-# detailed routing stopped in its third iteration with DRT-1231 (chirp_buffer.g_bank[0]/B_BM[5] has
-# no access point) on a net that the round had not touched, in every try; with the 147 nets of that
-# SRAM drawn afresh it passed that iteration, and with only the signal nets drawn afresh it stopped
-# there at g_bank[1]/A_CLK, so the clock nets into the SRAMs are drawn afresh too.
-set redraw_macro_nets 1
+# nets at SRAM pins. Up to release 1.1 every one lost its wires in each closing stage and round, because
+# detailed routing stopped in its third iteration with DRT-1231 (no access point) on SRAM pins of nets
+# that the stage had not touched (run 08: chirp_buffer.g_bank[0]/B_BM[5], then g_bank[1]/A_CLK). Those
+# pins were all on the bottom macro row, whose pins straddle a gcell row; with the rows moved clear of
+# the pins before each detailed route (clear_gcell_rows), the SRAM nets keep their wires unless their
+# pins change, and redraw_macro_nets brings the old redraw back
+set redraw_macro_nets 0
 proc macro_nets {} {
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

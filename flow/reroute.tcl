@@ -111,14 +111,60 @@ proc destroy_changed_wires {snapshot} {
     puts "[llength $nets] nets changed, $destroyed routed wires removed"
 }
 
+# gcell rows clear of the SRAM pins
+# the router's workers end on gcell rows, and global_route puts a row at 770.40 um, through the pins of
+# the bottom macro row (770.28 to 770.54 um) and 10 nm below their access points. The rows are moved by
+# the offset that keeps every SRAM pin furthest from one, before each detailed route, since every
+# global route puts them back.
+proc clear_gcell_rows {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            lappend spans [list [$box yMin] [$box yMax]]
+        }
+    }
+    set best_origin 0
+    set best_gap -1
+    for {set origin 0} {$origin < $step} {incr origin 10} {
+        set gap $step
+        foreach span [lsort -unique $spans] {
+            lassign $span low high
+            set below [expr {($low - $origin) % $step}]
+            set above [expr {($origin - $high) % $step}]
+            if {$below + $high - $low >= $step} { set gap -1; break }
+            set gap [expr {min($gap, $below, $above)}]
+        }
+        if {$gap > $best_gap} {
+            set best_gap $gap
+            set best_origin $origin
+        }
+    }
+    if {$best_gap < 0} { error "no gcell row offset clears every SRAM pin" }
+    set count [expr {([[$block getDieArea] yMax] - $best_origin) / $step}]
+    $grid resetGrid
+    $grid addGridPatternX [lindex $xs 0] [llength $xs] [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    $grid addGridPatternY $best_origin $count $step
+    puts "gcell rows from [expr {$best_origin / double([$block getDbUnitsPerMicron])}] um, SRAM pins at least [expr {$best_gap / double([$block getDbUnitsPerMicron])}] um from a row"
+}
+
 # detailed route of what is open, then diodes where antenna rules still fail and a reroute of their nets
 proc route_and_repair_antennas {drc_report} {
+    clear_gcell_rows
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     # each round reroutes from pin access on, so rounds stop once one leaves as many violations as before
     set round 0
     set before [check_antennas]
     while {$before && $round < $::antenna_iterations} {
         repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+        clear_gcell_rows
         detailed_route -output_drc $drc_report -verbose 1
         incr round
         set after [check_antennas]
@@ -299,6 +345,7 @@ proc route_antenna_pins {report congestion_report drc_report} {
     if {![diodes_at_violating_pins $report]} { return }
     routing_layers
     global_route -congestion_iterations 100 -congestion_report_file $congestion_report
+    clear_gcell_rows
     detailed_route -output_drc $drc_report -verbose 1
     if {![design_is_routed]} { error "nets are left unrouted" }
 }
