@@ -212,7 +212,8 @@ ci:
 
 # the whole sign-off from a clean build folder: the base layout to GDS and its views, the timing ECO
 # rounds and theirs, the sign-off command on both revisions with its record, every own check on both
-# final databases and the change budget, each ending in one summary line
+# final databases and the change budget, and the metal-only change on the base with its own sign-off,
+# each ending in one summary line
 SIGNOFF_JOBS ?= 8
 ECO_CHECKS := build/checks-eco
 # four-state simulates the synthesized netlist, which the rounds leave as it is; expanded when
@@ -225,6 +226,9 @@ signoff:
 		{ tail -5 $(LOGS)/signoff_flow.log; echo "flow: FAIL, see $(LOGS)/signoff_flow.log"; exit 1; }
 	@status=0; \
 	signoff run signoff/stap.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_run.log 2>&1 & base_job=$$!; \
+	{ if $(MAKE) --no-print-directory metal > $(LOGS)/signoff_metal.log 2>&1; then \
+		signoff run signoff/stap_metal.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_metal_run.log 2>&1; \
+	else echo "metal-only change: FAIL, see $(LOGS)/signoff_metal.log" > $(LOGS)/signoff_metal_run.log; exit 1; fi; } & metal_job=$$!; \
 	eco_job=""; \
 	if $(MAKE) --no-print-directory $(ECO_OUT)/6_final.gds eco-timing views-eco > $(LOGS)/signoff_eco.log 2>&1; then \
 		echo "eco: $(ECO_OUT)/6_final.gds written"; \
@@ -245,8 +249,11 @@ signoff:
 	echo "signoff stap: $$(tail -1 $(LOGS)/signoff_run.log)"; \
 	if [ -n "$$eco_job" ]; then wait $$eco_job || status=1; echo "signoff stap_eco: $$(tail -1 $(LOGS)/signoff_eco_run.log)"; \
 	else echo "signoff stap_eco: not run, the rounds failed"; status=1; fi; \
+	wait $$metal_job || status=1; \
+	echo "signoff stap_metal: $$(tail -1 $(LOGS)/signoff_metal_run.log)"; \
 	exit $$status
 
 -include checks.mk
 -include eco.mk
 -include views.mk
+-include metal.mk
