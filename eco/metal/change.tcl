@@ -271,6 +271,24 @@ foreach iterm $moved {
 # every net whose pins changed loses its wiring, and those left with two pins or more are routed
 # again; none may reach a held mask
 set rerouted {}
+set route_boxes [dict create]
+proc route_box {statements} {
+    set xs {}
+    set ys {}
+    foreach shape [route_shapes $statements] {
+        if {[lindex $shape 0] eq "rect"} {
+            lappend xs [lindex $shape 2] [lindex $shape 4]
+            lappend ys [lindex $shape 3] [lindex $shape 5]
+        } else {
+            lappend xs [lindex $shape 2]
+            lappend ys [lindex $shape 3]
+        }
+    }
+    set margin [expr {2 * $::units}]
+    return [list [expr {max(0, [tcl::mathfunc::min {*}$xs] - $margin)}] [expr {max(0, [tcl::mathfunc::min {*}$ys] - $margin)}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
 proc reroute {changed} {
     set nets {}
     foreach net $changed {
@@ -299,6 +317,7 @@ proc reroute {changed} {
         }
         draw_net $net $statements
         lappend ::rerouted [$net getName]
+        dict set ::route_boxes [$net getName] [route_box $statements]
     }
 }
 
@@ -333,6 +352,23 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 if {[llength $violating]} { error "antenna violations left after three rounds: $violating" }
 close $changes
+
+# the scratch session saw the other nets as special wiring; here every wire is regular and read as
+# drawn, so the router's checker runs once more around each rerouted net
+set drc_report [open $out/reports/metal_drc.rpt w]
+set drc_markers 0
+dict for {name box} $route_boxes {
+    drt::check_drc -box $box -output_file $out/reports/metal_drc_net.rpt
+    set in [open $out/reports/metal_drc_net.rpt]
+    set text [read $in]
+    close $in
+    incr drc_markers [regexp -all -line {^violation type} $text]
+    puts -nonewline $drc_report $text
+}
+close $drc_report
+file delete $out/reports/metal_drc_net.rpt
+if {$drc_markers} { error "$drc_markers violations around the rerouted nets, see $out/reports/metal_drc.rpt" }
+puts "drc: no violation within 2 um of the [dict size $route_boxes] rerouted nets"
 puts "rerouted: [llength [lsort -unique $rerouted]] nets on [join $metal_layers {, }]: [lsort -unique $rerouted]"
 
 # database, DEF, netlist and stream views before extraction

@@ -158,6 +158,28 @@ proc route_shapes {statements} {
     return $shapes
 }
 
+# the detailed router reads a special rectangle as a path along its longer side that ends half its
+# width beyond each end, so a held rectangle stored as drawn stands out by that much and hides free
+# pin access. Each one is stored shortened by half its width, and one less than twice as long as it
+# is wide goes in as overlapping strips of even width, so that the router rebuilds it as drawn.
+proc hold_rect {swire layer x1 y1 x2 y2} {
+    set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+    if {$horizontal} { lassign [list $x1 $x2 $y1 $y2] low high bottom top } else { lassign [list $y1 $y2 $x1 $x2] low high bottom top }
+    set length [expr {$high - $low}]
+    set width [expr {$top - $bottom}]
+    set strip [expr {$length > 2 * $width && $width % 2 == 0 ? $width : min($width, ($length - 1) / 2) / 2 * 2}]
+    if {$strip < 2} { error "[$layer getName] rectangle $x1 $y1 $x2 $y2 is too small to hold" }
+    set half [expr {$strip / 2}]
+    for {set edge $bottom} {$edge < $top} {incr edge $strip} {
+        set edge [expr {min($edge, $top - $strip)}]
+        if {$horizontal} {
+            odb::dbSBox_create $swire $layer [expr {$low + $half}] $edge [expr {$high - $half}] [expr {$edge + $strip}] NONE
+        } else {
+            odb::dbSBox_create $swire $layer $edge [expr {$low + $half}] [expr {$edge + $strip}] [expr {$high - $half}] NONE
+        }
+    }
+}
+
 # a routed net becomes special, its wiring fixed shapes that the routers leave as they are
 proc hold_net {net statements} {
     set wire [$net getWire]
@@ -165,8 +187,7 @@ proc hold_net {net statements} {
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape [route_shapes $statements] {
         if {[lindex $shape 0] eq "rect"} {
-            lassign $shape - layer x1 y1 x2 y2
-            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+            hold_rect $swire {*}[lrange $shape 1 end]
         } else {
             lassign $shape - via x y
             odb::dbSBox_create $swire [lindex $via 1] $x $y NONE
