@@ -26,6 +26,14 @@ remove_fillers
 set snapshot [layout_snapshot]
 est::set_parasitics_src placement
 
+# an incremental global route, started and ended at once, because sizing on the database as loaded
+# crashed in the router's callback (grt::GlobalRouter::addDirtyNet, signal 11) whenever repair_design
+# had inserted nothing before it, as in round 1 on run 15's base. Left started through the round, it
+# made the detailed route after the antenna diodes redraw most of the block (16,348 violations at
+# half way), so it ends before the repairs, and the reroute below routes every net globally
+global_route -start_incremental
+global_route -end_incremental
+
 # each round's margins come from eco.mk, where they are derived from the round before; hold is
 # repaired only below 0.01 ns unless eco.mk gives the round more, since the base holds +0.016 ns at
 # the fast corner and every hold buffer counts against the budget (a 0.05 ns margin added 8 on run 08)
