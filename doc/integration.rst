@@ -11,6 +11,10 @@ release 1.1's (commit 3e0aed2): run 13's, with the registered root-gate
 enables, signed off again and released in run 14. Release 1.0 (run 12)
 holds the databases of the RTL before that change, with the same outline
 and pin edges.
+Main after release 1.1 rebuilds the base on the same RTL and outline for
+late changes (run 15): its pins come from a fixed plan and equal release
+1.1's, it holds spare cells, and later routing sessions no longer redraw the
+SRAM nets. Those databases are not released yet.
 Figures come from the routed database of the run named with each one, and a
 figure that rests on an estimate says so.
 
@@ -68,7 +72,12 @@ Signal pins are on Metal2 (south edge) and Metal3 (west and east edges). The
 block uses the routing layers up to Metal5 and TopMetal1 for its supply.
 Each pin keeps its edge and layer from release 1.0, but the pin placer follows
 the netlist, so 18 of the pins and buses in the table below sit at other
-positions along their edge than in release 1.0. The table is run 13's, from
+positions along their edge than in release 1.0. From run 15 the pin placer
+decides no position: the floorplan creates every signal pin from a plan
+written from release 1.1's abstract (``constraints/pins.tsv``), so the pins
+equal release 1.1's and stay there through later netlist changes. Run 15's
+abstract is byte-equal to release 1.1's, and ``make check-pins`` compares a
+built abstract's pin shapes with release 1.1's. The table is from
 ``views/base/stap_top.lef``.
 
 .. include:: pins.rst
@@ -157,10 +166,11 @@ The revision is made from the base's final database by timing ECO rounds
 may only resize cells, insert or remove buffers and move cells, with the nets
 that it touched routed again. The outline, pins, macros, power grid, clock
 gates and clock tree structure stay as they are, and the netlist stays equal
-to the frozen one. Every round also removes the wires of all nets at the
-SRAM pins and draws them again, because the router otherwise stops on an
-SRAM pin without access point, so the SRAM nets' wiring differs from the
-base's.
+to the frozen one. Up to release 1.1 every round also removed the wires of all nets at the
+SRAM pins and drew them again, because the router otherwise stopped on an
+SRAM pin without access point, so release 1.1's SRAM nets' wiring differs
+from its base's. From run 15 the router's gcell rows are kept clear of the
+SRAM pins, and a round redraws only the nets whose pins it changed.
 
 Two rounds on run 13's base resized 63 cells and added 4 buffers, 4 delay
 cells and 46 antenna diodes, which is 117 of 73,890 instances and 602.4 um2

@@ -23,6 +23,18 @@ signed off from one `make signoff` on a fresh clone of main (run 14), and
 the RTL before that change, with the same outline and pin edges and other
 pin positions along them.
 
+**Main after release 1.1 is not a release.** Run 15
+(`runs/15-base-for-late-changes.rst`) rebuilt the base on the same RTL and
+outline for late changes: signal pins from a fixed plan that equals release
+1.1's (`constraints/pins.tsv`, `make check-pins`), 735 spare cells in 49
+clusters (specification, Spare cells), gcell rows kept clear of the SRAM pins
+so that the closing stage and the ECO rounds redraw only the nets whose pins
+they changed, and a scripted metal-only change on spare cells (`make metal`,
+`signoff/stap_metal.toml`). The figures and sign-off lines of run 15 are in
+its record, and the tables below stay release 1.1's. Release 1.2 needs one
+`make signoff` from a clean checkout with an empty build folder, which has
+not been run.
+
 The RTL is complete at full size and frozen at commit 7809d0a, with the
 outline fixed at RTL freeze (core 2,602.08 x 1,735.02 um, die 2,642.40 x
 1,780.38 um, specification, Floorplan). The changes after the freeze are
@@ -131,10 +143,31 @@ views of both revisions (`views/base`, `views/eco`), the integration notes,
 the timing ECO rounds (`eco/`, `eco.mk`) with their change budget script,
 the proofs of mutant survivors (`tests/formal`, two in full and a third within a stated boundary), and the sign-off and
 release of both revisions (run 14, release 1.1), recorded in
-`runs/signoff.csv`.
+`runs/signoff.csv`. After release 1.1: the pin plan and its comparison
+(`constraints/pins.tsv`, `scripts/pin_plan.py`, `scripts/compare_pins.py`),
+the spare cells (`flow/spares.tcl`), SRAM nets kept through later routing
+sessions (`clear_gcell_rows`), and the metal-only change (`eco/metal`,
+`metal.mk`), with run 15's base signed off (`SIGNOFF PASS stap: 30 passed`,
+`runs/15-signoff-base.txt`).
 
 Open, and weaknesses:
 
+- Release 1.2 is not declared. Run 15's base was built on main's working
+  tree (not `make signoff` from a clean checkout with an empty build folder)
+  and signed off. Its ECO round 2, the revision's views and the revision's
+  sign-off, and the end of the metal-only change's sign-off were still
+  running when run 15 was recorded. `views/base` holds run 15's base views
+  (its abstract byte-equal to release 1.1's), while `views/eco` still holds
+  release 1.1's revision views, which do not match main's rounds; release
+  1.1's views stay at its commit. The picture at the top is run 15's base.
+  `runs/signoff.csv` stays release 1.1's record.
+- The spare flops hang on the clock net of their nearest scan flop, which
+  may be a gated one, so a late fix that needs a free-running register must
+  pick a spare flop on the ungated clock.
+- The metal-only change finds its long net by a rule that found 2 usable
+  nets of 120 on run 15's base; the global router of its scratch session
+  does not see the held wiring, and its DEF reader covers only what OpenROAD
+  writes (`eco/metal`).
 - Release 1.1's ECO rounds and views were not rebuilt from an empty build
   folder. Its base was: `make gds` from an empty folder at commit d2906a0
   gave the same database as the released one at every stage, compared as
@@ -144,22 +177,31 @@ Open, and weaknesses:
   sign-off leaves them out of a release of over 10,000 cells) and without
   density, which is left to the chip top's fill.
 - The pin positions of run 13 differ from release 1.0's along the same edges
-  and layers, because the pin placer follows the netlist, which the
-  registered enables changed (integration notes, Outline and pins).
-- Each ECO round and the closing stage remove the wires of every net at an
-  SRAM pin and draw them again, because the router otherwise stops with
-  `DRT-1231` (a pin without access point) on an SRAM pin that was not
-  touched (run 09). Those nets' timing and loads therefore move between
-  stages, and repairs made on estimates before routing do not see it: round
-  1 on run 13's base met +0.118 ns on its estimates and -0.007 ns on its
-  extraction, which round 2 repaired.
+  and layers, because the pin placer followed the netlist, which the
+  registered enables changed (integration notes, Outline and pins). From run
+  15 the pins come from a plan equal to release 1.1's.
+- Up to release 1.1 each ECO round and the closing stage removed the wires
+  of every net at an SRAM pin and drew them again, because the router
+  otherwise stopped with `DRT-1231` (a pin without access point) on an SRAM
+  pin that was not touched (run 09). Every pin that failed is on the bottom
+  macro row, the only one whose pins straddle a gcell row, and run 15 keeps
+  the gcell rows clear of the SRAM pins and no longer redraws those nets.
+  The closing stage of run 15 routed without `DRT-1231`, but the cause was
+  not reproduced on a copy of release 1.1's database, so it rests on that
+  geometry and on run 15's stages.
 - Detailed routing after an extraction in the same OpenROAD session stopped
   on wires at port pins that it read as non-orthogonal (`DRT-1010`), so the
   closing stage extracts in a session of its own. The cause is not known.
 - The ECO sizing crashes in the global router's callback
-  (`grt::GlobalRouter::addDirtyNet`, signal 11) unless repair_design runs
-  first. Its cause is not known. The rounds' endpoint-buffering step never
-  buffered a pin, so it is untried on a routed database.
+  (`grt::GlobalRouter::addDirtyNet`, signal 11) on a database as loaded. In
+  release 1.1's rounds repair_design inserted buffers first, which avoided
+  it; on run 15's base it inserted nothing and round 1 crashed. An
+  incremental global route started and ended ahead of the repairs avoids it
+  (reproduced by hand on the round's start both ways); left started through
+  the round, it made the detailed route after the antenna diodes redraw most
+  of the block. Its cause inside the router is not known. The rounds'
+  endpoint-buffering step never buffered a pin, so it is untried on a routed
+  database.
 - Four mutants survive the sign-off's draw on this RTL (26 of 30 caught,
   the bar is 26). `make survivors` proves that two of them (a read-select
   qualifier in the R store and the weight group's clock gate held open)
@@ -219,7 +261,12 @@ base's (`build/eco/round1` and `round2`), with their timing and change budget
 views (reusing each stage whose inputs' content is unchanged), runs the ECO
 rounds and their views, runs `signoff run --record` on
 `signoff/stap.toml` and `signoff/stap_eco.toml`, the own checks on both
-final databases and the change budget, and prints one line for each.
+final databases and the change budget, runs the metal-only change on the
+base with `signoff run signoff/stap_metal.toml`, and prints one line for
+each. `make metal` runs the metal-only change alone (`build/metal`), `make
+check-pins` compares a built abstract's pins with release 1.1's, and
+`scripts/redrawn_nets.py START PLACED [FINAL]` counts the nets that a
+closing stage or round redrew.
 
 ## Layout of the repository
 
@@ -230,10 +277,10 @@ final databases and the change budget, and prints one line for each.
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model, vector generator and their tests |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
-| `constraints/` | one SDC per mode |
+| `constraints/` | one SDC per mode, and the pin plan |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table and records |
 | `views/` | the LEF abstract and timing models of each revision |
-| `eco/` | timing ECO round script |
+| `eco/` | timing ECO round script, and the metal-only change (`eco/metal`) |
