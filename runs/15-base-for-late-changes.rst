@@ -88,14 +88,15 @@ databases.
      - 130 (2)
    * - round 2
      - 1,534
-     - not finished
+     - 0
      - 891 (857)
-     - not finished
+     - 10 (0)
 
 The sign-off's frozen check on release 1.1's round 2 counted 1,212 nets
 rerouted over both rounds. Run 15's revision was not signed off, so that
 figure is open for it. The router still moves some neighbours of the nets
-that it redraws on its own (130 in round 1), but almost none at the SRAMs.
+that it redraws on its own (130 in round 1 and 10 in round 2), but almost
+none at the SRAMs (2 and 0).
 
 Spare cells
 -----------
@@ -149,8 +150,13 @@ routes every net globally afterwards.
 Round 1 then resized 44 cells and added 20 antenna diodes (2,154 s, against
 2,595 s in release 1.1), and its extraction leaves no endpoint failing at
 7.042 ns, with hold at +0.050 ns (the start of round 2's log, flow timing).
-Round 2 was still running when this record was written; its figures, the
-revision's views and the revision's sign-off are open.
+Round 2 resized 14 cells and added 10 diodes (1,832 s, against 1,869 s in
+release 1.1). The flow's own timing at 7.042 ns, one session a mode and
+corner, reads +0.016 ns after round 1 and +0.122 ns after round 2 at the
+slow corner, hold +0.031 ns at the fast corner after each. ``make
+eco-budget``: 87 of 74,862 instances touched (0.12%: 57 resized, 30 added),
++459.0 um2 of cell area (0.03%). The revision's views were being built and
+its sign-off was not run when this record was written.
 
 Metal-only change
 -----------------
@@ -219,14 +225,13 @@ Own checks on the base (``15-own-checks.txt``): scan shift 8 of 8 chains
 (9,881 flops, the 49 spare flops among them, longest 1,398), clock insertion
 2.390 ns at most (func, slow corner; trunk 1.110 ns against its level budget
 of 1.10 ns), utilization 51.59%, four-state 0 unknowns, TopMetal2 0 shapes,
-pins equal to release 1.1's.
+pins equal to release 1.1's, idle power 1.465 mW, 1.8% of 81.10 mW at full
+load.
 
 Not done in this run
 --------------------
 
 - ``make signoff`` from a clean checkout with an empty build folder, which
   release 1.2 needs, and with it the record in ``runs/signoff.csv``.
-- Round 2, the revision's views and the revision's sign-off at 7.042 ns.
+- The revision's views and its sign-off at 7.042 ns, and the own checks on round 2.
 - The end of the metal-only change's sign-off.
-- The idle-power check on the base was still running when this record was
-  written.

@@ -165,9 +165,9 @@ figures that the sign-off's record check compares, written by
      - 51.31% (base), 51.32% (round 2)
    * - :doc:`15-base-for-late-changes`
      - f9f227f (working tree of main, base from an empty build folder)
-     - base with pin plan, spare cells and SRAM nets kept, GDS; SIGNOFF PASS for the base; round 1; metal-only change
+     - base with pin plan, spare cells and SRAM nets kept, GDS; SIGNOFF PASS for the base; two ECO rounds; metal-only change
      - +0.179 / 0.0 (base)
-     - -0.132 / -1.755 on the base (flow timing); no failing endpoint after round 1 (flow timing)
+     - -0.132 / -1.755 on the base (flow timing); +0.122 / 0.0 after round 2 (flow timing)
      - +0.031 (base)
      - 0
      - 0 (drc 3 of 3 on the base)

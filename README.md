@@ -154,9 +154,10 @@ Open, and weaknesses:
 
 - Release 1.2 is not declared. Run 15's base was built on main's working
   tree (not `make signoff` from a clean checkout with an empty build folder)
-  and signed off. Its ECO round 2, the revision's views and the revision's
-  sign-off, and the end of the metal-only change's sign-off were still
-  running when run 15 was recorded. `views/base` holds run 15's base views
+  and signed off. Its two ECO rounds meet 7.042 ns in the flow's own timing
+  (+0.122 ns, 87 instances touched), but the revision's views and sign-off
+  and the end of the metal-only change's sign-off were not reached in run
+  15. `views/base` holds run 15's base views
   (its abstract byte-equal to release 1.1's), while `views/eco` still holds
   release 1.1's revision views, which do not match main's rounds; release
   1.1's views stay at its commit. The picture at the top is run 15's base.
