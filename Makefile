@@ -213,7 +213,8 @@ ci:
 # the whole sign-off from a clean build folder: the base layout to GDS and its views, the timing ECO
 # rounds and theirs, the sign-off command on both revisions with its record, every own check on both
 # final databases and the change budget, and the metal-only change on the base with its own sign-off,
-# each ending in one summary line
+# each ending in one summary line; all three sign-offs write their figures to runs/signoff.csv
+# (--record), since the record check of each one fails on a configuration without rows there
 SIGNOFF_JOBS ?= 8
 ECO_CHECKS := build/checks-eco
 # four-state simulates the synthesized netlist, which the rounds leave as it is; expanded when
@@ -227,7 +228,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/stap.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_run.log 2>&1 & base_job=$$!; \
 	{ if $(MAKE) --no-print-directory metal > $(LOGS)/signoff_metal.log 2>&1; then \
-		signoff run signoff/stap_metal.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_metal_run.log 2>&1; \
+		signoff run signoff/stap_metal.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_metal_run.log 2>&1; \
 	else echo "metal-only change: FAIL, see $(LOGS)/signoff_metal.log" > $(LOGS)/signoff_metal_run.log; exit 1; fi; } & metal_job=$$!; \
 	eco_job=""; \
 	if $(MAKE) --no-print-directory $(ECO_OUT)/6_final.gds eco-timing views-eco > $(LOGS)/signoff_eco.log 2>&1; then \

@@ -612,7 +612,8 @@ latest sink. In run 13, with the registered root-gate enables, the same sink
 takes 0.037 ns more than its level's budget in the trunk and 0.5 ns less in
 the local levels; the insertion check holds the total, which is 2.458 ns.
 The chip top must budget the block at the insertion of the release that it
-takes (2.87 ns for release 1.0, 2.46 ns for release 1.1, run 13's databases), and any
+takes (2.87 ns for release 1.0, 2.46 ns for release 1.1 from run 13's
+databases, 2.39 ns for release 1.2 from run 16's), and any
 change to the tree is held to the 2.95 ns total.
 
 cfg_clk runs at 50 MHz, asynchronous to clk. Only the held request copy and

@@ -150,7 +150,8 @@ routes every net globally afterwards.
 Round 1 then resized 44 cells and added 20 antenna diodes (2,154 s, against
 2,595 s in release 1.1), and its extraction leaves no endpoint failing at
 7.042 ns, with hold at +0.050 ns (the start of round 2's log, flow timing).
-Round 2 resized 14 cells and added 10 diodes (1,832 s, against 1,869 s in
+Round 2 resized 14 cells and added 10 instances, 5 buffers on one net, 1
+hold buffer and 4 antenna diodes (1,832 s, against 1,869 s in
 release 1.1). The flow's own timing at 7.042 ns, one session a mode and
 corner, reads +0.016 ns after round 1 and +0.122 ns after round 2 at the
 slow corner, hold +0.031 ns at the fast corner after each. ``make

@@ -1,29 +1,29 @@
 name,figure,value
 stap,bench_chirp_cycles,4096
-stap,cell_area_um2,1.35982e+06
+stap,cell_area_um2,1.37256e+06
 stap,core_area_um2,4.51466e+06
 stap,die_area_um2,4.70448e+06
 stap,excepted_endpoints,312
 stap,exceptions,15
-stap,hold_slack_ns,0.026613
+stap,hold_slack_ns,0.031025
 stap,max_delays_ns,7
 stap,period_ns,7.353
-stap,power_mw,62.4128
-stap,setup_slack_ns,0.188177
+stap,power_mw,62.768
+stap,setup_slack_ns,0.178717
 stap,synth_cells,119447
-stap,timed_endpoints,44406
-stap,wire_length_um,5.34304e+06
+stap,timed_endpoints,44504
+stap,wire_length_um,5.36998e+06
 stap_eco,bench_chirp_cycles,4096
-stap_eco,cell_area_um2,1.36042e+06
+stap_eco,cell_area_um2,1.37302e+06
 stap_eco,core_area_um2,4.51466e+06
 stap_eco,die_area_um2,4.70448e+06
 stap_eco,excepted_endpoints,312
 stap_eco,exceptions,15
-stap_eco,hold_slack_ns,0.026334
+stap_eco,hold_slack_ns,0.031283
 stap_eco,max_delays_ns,7
 stap_eco,period_ns,7.042
-stap_eco,power_mw,65.114
-stap_eco,setup_slack_ns,0.081955
+stap_eco,power_mw,65.4979
+stap_eco,setup_slack_ns,0.121601
 stap_eco,synth_cells,119447
-stap_eco,timed_endpoints,44406
-stap_eco,wire_length_um,5.34469e+06
+stap_eco,timed_endpoints,44504
+stap_eco,wire_length_um,5.37083e+06
