@@ -7,14 +7,15 @@ which timing ECO rounds make from the base's routed database without a change
 of function and which is signed off too. Both have the same outline, pins,
 macros, power grid, clock gates and clock tree structure, so the chip top
 places either one in the same slot. The databases described here are
-release 1.1's (commit 3e0aed2): run 13's, with the registered root-gate
-enables, signed off again and released in run 14. Release 1.0 (run 12)
-holds the databases of the RTL before that change, with the same outline
-and pin edges.
-Main after release 1.1 rebuilds the base on the same RTL and outline for
-late changes (run 15): its pins come from a fixed plan and equal release
-1.1's, it holds spare cells, and later routing sessions no longer redraw the
-SRAM nets. Those databases are not released yet.
+release 1.2's (commit 4142f55): run 16's, built by one ``make signoff`` from
+an empty build folder and released with ``signoff run --release`` on both
+revisions. Release 1.2 rebuilds the base on the same RTL and outline for late
+changes: its pins come from a fixed plan and equal release 1.1's (commit
+3e0aed2, run 14), it holds spare cells for changes in the metal layers only,
+and later routing sessions no longer redraw the SRAM nets. Release 1.0 (run
+12) holds the databases of the RTL before the registered root-gate enables,
+with the same outline and pin edges.
+
 Figures come from the routed database of the run named with each one, and a
 figure that rests on an estimate says so.
 
@@ -75,9 +76,10 @@ the netlist, so 18 of the pins and buses in the table below sit at other
 positions along their edge than in release 1.0. From run 15 the pin placer
 decides no position: the floorplan creates every signal pin from a plan
 written from release 1.1's abstract (``constraints/pins.tsv``), so the pins
-equal release 1.1's and stay there through later netlist changes. Run 15's
-abstract is byte-equal to release 1.1's, and ``make check-pins`` compares a
-built abstract's pin shapes with release 1.1's. The table is from
+equal release 1.1's and stay there through later netlist changes. Release
+1.2's abstracts of both revisions (run 16) are byte-equal to release 1.1's,
+so its pins equal release 1.1's, and ``make check-pins`` compares a built
+abstract's pin shapes with release 1.1's. The table is from
 ``views/base/stap_top.lef``.
 
 .. include:: pins.rst
@@ -95,8 +97,8 @@ above the die's south edge and every 150 um from there. The block's static
 IR drop is measured with the supply fed only where those straps cross the
 TopMetal1 pins of their net (``signoff/stap.sources.toml``, written by
 ``make ir-sources`` from a database of the frozen outline). Fed so, the
-block's static drop in run 13 was 0.19% on VDD (2.27 mV) and 0.09% on VSS
-(1.10 mV). A chip top
+block's static drop in run 16 was 0.19% on VDD (2.23 mV) and 0.08% on VSS
+(0.92 mV) for the base, and 0.19% on VDD (2.33 mV) for the revision. A chip top
 with another strap pitch must measure the block again. The block's drop adds
 to the chip top's own.
 
@@ -118,19 +120,19 @@ at most 3.0 ns at every corner and mode:
      - earliest (ns)
      - clk port registers, mean (ns)
    * - slow
-     - 2.458
-     - 0.923
-     - 2.024
+     - 2.390
+     - 0.940
+     - 2.029
    * - typical
-     - 1.672
-     - 0.622
-     - 1.312
+     - 1.607
+     - 0.633
+     - 1.316
    * - fast
-     - 1.211
-     - 0.453
-     - 0.901
+     - 1.149
+     - 0.462
+     - 0.903
 
-The figures are run 13's, from ``make check-insertion`` (latest and
+The figures are run 16's base's, from ``make check-insertion`` (latest and
 earliest, without derates) and from the sign-off's port skew check (mean),
 and are the same in the func and shift modes.
 
@@ -169,22 +171,22 @@ gates and clock tree structure stay as they are, and the netlist stays equal
 to the frozen one. Up to release 1.1 every round also removed the wires of all nets at the
 SRAM pins and drew them again, because the router otherwise stopped on an
 SRAM pin without access point, so release 1.1's SRAM nets' wiring differs
-from its base's. From run 15 the router's gcell rows are kept clear of the
+from its base's. From release 1.2 (runs 15 and 16) the router's gcell rows are kept clear of the
 SRAM pins, and a round redraws only the nets whose pins it changed.
 
-Two rounds on run 13's base resized 63 cells and added 4 buffers, 4 delay
-cells and 46 antenna diodes, which is 117 of 73,890 instances and 602.4 um2
-of cell area. Round 2 is signed off (run 13, ``SIGNOFF PASS stap_eco: 31 passed``): setup at
-7.042 ns went from -0.123 ns (flow timing) on the base to +0.082 ns, hold at the fast
-corner is +0.026 ns, and the sign-off found the views in ``views/eco`` equal
-to the ones built from round 2's database.
+Two rounds on run 16's base resized 57 cells and added 30 instances
+(5 buffers on one net, 1 hold buffer and 24 antenna diodes), which is 87 of 74,862 instances
+and 459.0 um2 of cell area. Round 2 is signed off (run 16, ``SIGNOFF PASS
+stap_eco: 31 passed``): setup at 7.042 ns went from -0.132 ns (flow timing)
+on the base to +0.122 ns, hold at the fast corner is +0.031 ns, and the
+sign-off found the views in ``views/eco`` equal to the ones built from round
+2's database.
 
 The clock insertion of round 2 (``make check-insertion`` on its database,
-run 13) is 2.460 ns at most at the slow corner, 1.673 ns at the typical and
-1.211 ns at the fast corner, in both modes, within 0.002 ns of the base's,
-and its clk port registers' mean arrival is 2.024 ns at the slow corner
-(sign-off, port skew). The clock nets into the SRAMs were drawn again in
-every round, so these figures are the revision's own, not the base's. The
-outline, pins and power grid are the base's, so the pin table, the supply
-pins and the strap plan above hold for the revision, and the chip top times
+run 16) is 2.390 ns at most at the slow corner, 1.606 ns at the typical and
+1.149 ns at the fast corner, in both modes, within 0.001 ns of the base's,
+and its clk port registers' mean arrival is 2.030 ns at the slow corner
+(sign-off, port skew). The outline, pins and power grid are the base's, so
+the pin table, the supply pins and the strap plan above hold for the
+revision, and the chip top times
 it with its own views and SDC (``build/eco/round2/views``, clk at 7.042 ns).

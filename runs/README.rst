@@ -173,3 +173,13 @@ figures that the sign-off's record check compares, written by
      - 0 (drc 3 of 3 on the base)
      - 1.37
      - 51.59% (base)
+   * - :doc:`16-release-1.2`
+     - a87d292 (make signoff, empty build folder) and 4142f55 (release runs)
+     - make signoff from an empty build folder: base, two ECO rounds, views, GDS; SIGNOFF PASS for the base and for the revision; metal-only change signed off with --record after make signoff's run failed its record check; release 1.2
+     - +0.179 / 0.0 (base)
+     - +0.122 / 0.0 (round 2)
+     - +0.031 (base), +0.031 (round 2)
+     - 0
+     - 0 (drc 3 of 3 on both)
+     - 1.37
+     - 51.59% (base), 51.60% (round 2)

@@ -27,3 +27,17 @@ stap_eco,setup_slack_ns,0.121601
 stap_eco,synth_cells,119447
 stap_eco,timed_endpoints,44504
 stap_eco,wire_length_um,5.37083e+06
+stap_metal,bench_chirp_cycles,4096
+stap_metal,cell_area_um2,1.37256e+06
+stap_metal,core_area_um2,4.51466e+06
+stap_metal,die_area_um2,4.70448e+06
+stap_metal,excepted_endpoints,312
+stap_metal,exceptions,15
+stap_metal,hold_slack_ns,0.031047
+stap_metal,max_delays_ns,7
+stap_metal,period_ns,7.353
+stap_metal,power_mw,62.7686
+stap_metal,setup_slack_ns,0.178659
+stap_metal,synth_cells,119447
+stap_metal,timed_endpoints,44504
+stap_metal,wire_length_um,5.3703e+06

@@ -14,26 +14,38 @@ timing ECO rounds.
 
 ## Status
 
-**Release 1.1 is commit 3e0aed2.** It carries the registered root-gate
-enables (RTL of commit 7f43d9d) and run 13's databases. Both revisions were
-signed off from one `make signoff` on a fresh clone of main (run 14), and
-`signoff run --release` passed on both, lock and record included:
-`SIGNOFF PASS stap: 31 passed` and `SIGNOFF PASS stap_eco: 32 passed`
-(`runs/14-release-1.1.rst`). Release 1.0 (commit 73a5b58, run 12) holds
-the RTL before that change, with the same outline and pin edges and other
-pin positions along them.
+**Release 1.2 is commit 4142f55.** It rebuilds the base on the frozen RTL
+and outline for late changes: signal pins from a fixed plan that equals
+release 1.1's (`constraints/pins.tsv`, `make check-pins`), 735 spare cells
+in 49 clusters (specification, Spare cells), gcell rows kept clear of the
+SRAM pins so that the closing stage and the ECO rounds redraw only the nets
+whose pins they changed, and a scripted metal-only change on spare cells
+(`make metal`, `signoff/stap_metal.toml`). Run 16
+(`runs/16-release-1.2.rst`) built everything from the committed files: one
+`make signoff` on a fresh clone of commit a87d292 with an empty build
+folder, on a machine that held no earlier build, ended in `SIGNOFF PASS
+stap: 30 passed` and `SIGNOFF PASS stap_eco: 31 passed`, with every own
+check and the change budget passing and the views of both revisions
+byte-equal to the committed ones. `signoff run --release` on a fresh clone
+of commit 4142f55 over the same build folder ended in `SIGNOFF PASS stap:
+31 passed` and `SIGNOFF PASS stap_eco: 32 passed`, record and lock
+included. The figures below are run 16's.
 
-**Main after release 1.1 is not a release.** Run 15
-(`runs/15-base-for-late-changes.rst`) rebuilt the base on the same RTL and
-outline for late changes: signal pins from a fixed plan that equals release
-1.1's (`constraints/pins.tsv`, `make check-pins`), 735 spare cells in 49
-clusters (specification, Spare cells), gcell rows kept clear of the SRAM pins
-so that the closing stage and the ECO rounds redraw only the nets whose pins
-they changed, and a scripted metal-only change on spare cells (`make metal`,
-`signoff/stap_metal.toml`). The figures and sign-off lines of run 15 are in
-its record, and the tables below stay release 1.1's. Release 1.2 needs one
-`make signoff` from a clean checkout with an empty build folder, which has
-not been run.
+The metal-only change is a proof of the procedure, not a revision for
+hand-off. In run 16's `make signoff` its sign-off failed only on the record
+check, because `runs/signoff.csv` had no row for it and the Makefile ran it
+without `--record`; with the Makefile corrected, `signoff run
+signoff/stap_metal.toml --record` on the same build folder ended in
+`SIGNOFF PASS stap_metal: 30 passed` (frozen 14 of 14,
+`runs/16-signoff-metal.txt`). Its rows in `runs/signoff.csv` were added
+after the release commit, so at commit 4142f55 that sign-off still fails
+its record check.
+
+**Release 1.1 is commit 3e0aed2** (run 14), with the pins placed by the pin
+placer and every SRAM net redrawn in each routing session; release 1.0
+(commit 73a5b58, run 12) holds the RTL before the registered root-gate
+enables, with the same outline and pin edges and other pin positions along
+them. Their records stay as they were written.
 
 The RTL is complete at full size and frozen at commit 7809d0a, with the
 outline fixed at RTL freeze (core 2,602.08 x 1,735.02 um, die 2,642.40 x
@@ -43,89 +55,82 @@ run 05's sign-off were made at commit 4b126ca, and each root clock gate's
 enable became a register beside its gate at commit 7f43d9d (called for by
 run 04's worst path, which ended on the chirp gate's enable pin).
 
-**The 136 MHz base is signed off.** Run 11 built the registered enables from
-an empty build folder to GDS and missed 136 MHz by 0.018 ns; run 13 adds a
-closing stage on the routed database (`flow/close.tcl`) and meets it, and
-run 14's `make signoff` ends in `SIGNOFF PASS stap: 30 passed`, lock
-included (`runs/14-signoff-base.txt`).
-
-**The 142 MHz revision is signed off.** Two timing ECO rounds on run 13's
-base (`make eco`) end in `SIGNOFF PASS stap_eco: 31 passed` in the same
-`make signoff`, lock included (`runs/14-signoff-eco.txt`): setup +0.082 ns
-at 7.042 ns, hold +0.026 ns, with 0.16% of the instances touched and 0.04%
-of cell area added, netlist, clock tree, ports, pins and outline unchanged
-from the base.
-
-Run 14 reused every stage by its content sums, computed again on the clone:
-synthesis to the antenna stage are run 11's, built from an empty build
-folder, and the closing stage, the final stage, the rounds and the views
-are run 13's, built on that folder. The sign-off's figures came out equal to
-run 13's. A rebuild of the base from an empty build folder in run 14 gave
-the same database at every stage.
+**The 136 MHz base is signed off** at 7.353 ns with +0.179 ns of setup
+slack (run 16). Its closing stage on the routed database (`flow/close.tcl`)
+found no failing endpoint at 7.353 ns in run 16 and sized or added 8
+instances for an overloaded SRAM output, slew and hold; in release 1.1 it
+took the base from -0.018 ns to met (runs 11 and 13). **The 142 MHz revision is
+signed off**: two timing ECO rounds (`make eco`) take setup at 7.042 ns from
+-0.132 ns on 29 endpoints of the base (flow timing) to +0.122 ns (sign-off, hold +0.031 ns), with
+0.12% of the instances touched and 0.03% of cell area added, netlist, clock
+tree, ports, pins and outline unchanged from the base.
 
 ### 136 MHz base
 
-Figures of release 1.1 from run 14's sign-off (`runs/14-signoff-base.txt`,
-`make signoff` at commit b8eecc1, and `runs/14-release-base.txt`, the
-release run at commit 3e0aed2) and own checks (`runs/14-make-signoff.txt`,
-with the corner figures in `runs/13-own-checks.txt`) on run 13's base
-database, unless a row names another run. Every figure equals run 13's.
+Figures of release 1.2 from run 16's sign-off (`runs/16-signoff-base.txt`,
+`make signoff` on a fresh clone of commit a87d292 with an empty build
+folder, and `runs/16-release-base.txt`, the release run at commit 4142f55)
+and own checks (`runs/16-make-signoff.txt`), unless a row names another
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 4,096 cycles per chirp | 4,096 (`bench_chirp_cycles`) | `signoff` bench, workload run |
 | cancellation depth, one interferer | at least 30 dB | 38.11 dB or more, chirps 4 to 9 | `signoff` bench, run `depth` |
-| bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, synthesized and final netlists | `signoff` bench, gatesim |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output, a third within a stated boundary and parts of the fourth (`make survivors`, after the release) | `signoff` mutants |
+| bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, synthesized and final netlists, each netlist from four power-up states | `signoff` bench, gatesim |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output, a third within a stated boundary and parts of the fourth (`make survivors`) | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
-| equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL every register matched, 730 of 32,628 compare points (partial products) rest on the check's random runs | `signoff` equiv, rtl |
-| cells | about 31,000 planned; the specification's size limit of 62,000 | 58,319 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.360 mm2 of standard cells after routing | `signoff` size |
-| utilization, cells and macros over the core | 53% | 51.31% after routing | `make check-utilization` |
-| setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.188 ns (func), +4.467 ns (shift); -0.018 ns before the closing stage (run 11) | `signoff` slack |
-| hold, every corner and mode | WNS >= 0 | +0.027 ns (fast corner) | `signoff` slack |
-| clock insertion delay | at most 3.0 ns | 2.458 ns at most, slow corner | `make check-insertion` |
-| port register skew | within 0.5 ns of the mean | 0.418 ns at the slow corner | `signoff` clocks |
-| clock-pin slew, typical corner | at most 150 ps | 112.6 ps | `signoff` clocks |
-| slew, capacitance, fanout | Liberty's limits | met (slew 0.517 of 0.595 ns, 268.2 of 300 fF, fanout 8 of 8) | `signoff` electrical |
+| equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL every register matched, 729 of 32,628 compare points (partial products) rest on the check's random runs | `signoff` equiv, rtl |
+| cells | about 31,000 planned; the specification's size limit of 62,000 | 58,319 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.373 mm2 of standard cells after routing, spare cells included | `signoff` size |
+| spare cells | about 1% of the logic cells, counted in utilization | 735 spare cells in 49 clusters and 196 ties, 11,113 um2 | `make check-utilization` |
+| utilization, cells and macros over the core | 53%, with the ECO's 2% room | 51.59% after routing | `make check-utilization` |
+| pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
+| setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.179 ns (func), +4.526 ns (shift) | `signoff` slack |
+| hold, every corner and mode | WNS >= 0 | +0.031 ns (fast corner) | `signoff` slack |
+| clock insertion delay | at most 3.0 ns | 2.390 ns at most, slow corner | `make check-insertion` |
+| port register skew | within 0.5 ns of the mean | 0.367 ns at the slow corner | `signoff` clocks |
+| clock-pin slew, typical corner | at most 150 ps | 118.4 ps | `signoff` clocks |
+| slew, capacitance, fanout | Liberty's limits | met (slew 0.529 of 0.595 ns, SRAM output 39.8 of 64 fF, fanout 8 of 8) | `signoff` electrical |
 | antenna | no net over the rules | 0 nets | `signoff` antenna |
-| power, workload, typical corner | reported | 62.41 mW | `signoff` power |
-| idle power | at most 15% of full load | 1.461 mW, 1.8% of 80.60 mW at full load | `make check-idle-power` |
-| static IR drop | at most 3% per rail | 0.19% (2.27 mV) on VDD, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
-| scan shift through every chain | 8 chains pass | 8 of 8 (9,832 flops, longest 1,388) | `make check-scan` |
+| power, workload, typical corner | reported | 62.77 mW | `signoff` power |
+| idle power | at most 15% of full load | 1.465 mW, 1.8% of 81.10 mW at full load | `make check-idle-power` |
+| static IR drop | at most 3% per rail | 0.19% (2.23 mV) on VDD, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
+| scan shift through every chain | 8 chains pass | 8 of 8 (9,881 flops, the 49 spare flops among them, longest 1,398) | `make check-scan` |
 | no unknown control output after reset | none | 0 unknowns | `make check-four-state` |
 | TopMetal2 shapes | none | 0 shapes | `make check-topmetal2` |
 | die area | at most 4.705 mm2 | 4.704 mm2 | `signoff` goals |
-| DRC, LVS | clean | clean (drc 3 of 3 in 5,521 s, and in 1,668 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
-| hand-off views | built, committed ones match | LEF and three Liberty models in `views/base`, equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 14 |
+| DRC, LVS | clean | clean (drc 3 of 3 in 5,078 s, and in 1,574 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
+| hand-off views | built, committed ones match | LEF and three Liberty models in `views/base`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 16 |
 
 ### 142 MHz revision
 
-Figures of release 1.1 from run 14's sign-off (`runs/14-signoff-eco.txt`,
-`make signoff` at commit b8eecc1, and `runs/14-release-eco.txt`, the
-release run at commit 3e0aed2) and own checks (`runs/14-make-signoff.txt`,
-`runs/13-own-checks.txt`) on ECO round 2 of run 13, unless a row names
-another run. Every figure equals run 13's.
+Figures of release 1.2 from run 16's sign-off (`runs/16-signoff-eco.txt`,
+`make signoff` on a fresh clone of commit a87d292 with an empty build
+folder, and `runs/16-release-eco.txt`, the release run at commit 4142f55)
+and own checks (`runs/16-make-signoff.txt`) on ECO round 2 of run 16,
+unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at 7.042 ns, slow corner, routed | WNS >= 0 | +0.082 ns (func), +4.475 ns (shift); -0.123 ns on 28 endpoints on the base before the rounds (flow timing) | `signoff` slack |
-| hold, every corner and mode | WNS >= 0 | +0.026 ns (fast corner) | `signoff` slack |
-| change budget | 5% of instances, 2% of cell area | 117 of 73,890 instances (0.16%), +602.4 um2 (0.04%) over two rounds | `make eco-budget` |
-| equivalence with the frozen netlist and the RTL | proved | against the frozen netlist proved; against the RTL every register matched, 728 of 32,628 compare points rest on the check's random runs | `signoff` equiv, rtl |
+| setup at 7.042 ns, slow corner, routed | WNS >= 0 | +0.122 ns (func), +4.526 ns (shift); -0.132 ns on 29 endpoints on the base before the rounds (flow timing) | `signoff` slack |
+| hold, every corner and mode | WNS >= 0 | +0.031 ns (fast corner) | `signoff` slack |
+| change budget | 5% of instances, 2% of cell area | 87 of 74,862 instances (0.12%), +459.0 um2 (0.03%) over two rounds | `make eco-budget` |
+| SRAM nets redrawn without a changed pin | none | 0 in the closing stage and in each round (1,536, 1,535 and 1,534 in release 1.1); 310 nets rerouted over both rounds in the frozen check (1,212 in release 1.1) | rounds' logs, `signoff` frozen |
+| equivalence with the frozen netlist and the RTL | proved | against the frozen netlist proved; against the RTL every register matched, 727 of 32,628 compare points rest on the check's random runs | `signoff` equiv, rtl |
 | frozen logic, clock tree, ports, pins, outline | unchanged | unchanged (frozen 6 of 6) | `signoff` frozen |
+| pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, on the synthesized and on round 2's netlist (clk at design.json's 7.353 ns; the simulation has no cell delays) | `signoff` bench, gatesim |
-| clock insertion delay | at most 3.0 ns | 2.460 ns at most, slow corner | `make check-insertion` |
-| port register skew | within 0.5 ns of the mean | 0.423 ns at the slow corner | `signoff` clocks |
-| clock-pin slew, typical corner | at most 150 ps | 112.6 ps | `signoff` clocks |
-| slew, capacitance, fanout | Liberty's limits | met (slew 0.497 of 0.595 ns, SRAM output 32.6 of 64 fF, fanout 8 of 8) | `signoff` electrical |
-| power, workload at 7.042 ns, typical corner | reported | 65.11 mW | `signoff` power |
-| idle power | at most 15% of full load | 1.462 mW, 1.8% of 80.59 mW at full load | `make check-idle-power` |
-| static IR drop | at most 3% per rail | 0.20% (2.38 mV) on VDD | `signoff` ir |
-| utilization, scan, TopMetal2 | as for the base | 51.32%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
-| DRC, LVS | clean | clean (drc 3 of 3 in 5,589 s, and in 1,767 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
-| hand-off views | built, committed ones match | round 2's LEF and three Liberty models in `views/eco`, equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 14 |
+| clock insertion delay | at most 3.0 ns | 2.390 ns at most, slow corner | `make check-insertion` |
+| port register skew | within 0.5 ns of the mean | 0.366 ns at the slow corner | `signoff` clocks |
+| clock-pin slew, typical corner | at most 150 ps | 118.4 ps | `signoff` clocks |
+| slew, capacitance, fanout | Liberty's limits | met (slew 0.529 of 0.595 ns, SRAM output 39.8 of 64 fF, fanout 8 of 8) | `signoff` electrical |
+| power, workload at 7.042 ns, typical corner | reported | 65.50 mW | `signoff` power |
+| static IR drop | at most 3% per rail | 0.19% (2.33 mV) on VDD | `signoff` ir |
+| utilization, scan, TopMetal2 | as for the base | 51.60%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
+| DRC, LVS | clean | clean (drc 3 of 3 in 4,105 s, and in 1,908 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
+| hand-off views | built, committed ones match | round 2's LEF and three Liberty models in `views/eco`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 16 |
 
 This block has one level, so flat timing across a hierarchy does not apply.
 
@@ -141,27 +146,35 @@ the routed database, the flow's own timing in one session a mode and
 corner, the project's own checks (`scripts/`, `checks.mk`), the hand-off
 views of both revisions (`views/base`, `views/eco`), the integration notes,
 the timing ECO rounds (`eco/`, `eco.mk`) with their change budget script,
-the proofs of mutant survivors (`tests/formal`, two in full and a third within a stated boundary), and the sign-off and
-release of both revisions (run 14, release 1.1), recorded in
-`runs/signoff.csv`. After release 1.1: the pin plan and its comparison
+the proofs of mutant survivors (`tests/formal`, two in full and a third
+within a stated boundary), the pin plan and its comparison
 (`constraints/pins.tsv`, `scripts/pin_plan.py`, `scripts/compare_pins.py`),
 the spare cells (`flow/spares.tcl`), SRAM nets kept through later routing
-sessions (`clear_gcell_rows`), and the metal-only change (`eco/metal`,
-`metal.mk`), with run 15's base signed off (`SIGNOFF PASS stap: 30 passed`,
-`runs/15-signoff-base.txt`).
+sessions (`clear_gcell_rows`), the metal-only change (`eco/metal`,
+`metal.mk`), and the sign-off and release of both revisions from one
+`make signoff` on an empty build folder (run 16, release 1.2), recorded in
+`runs/signoff.csv`.
 
 Open, and weaknesses:
 
-- Release 1.2 is not declared. Run 15's base was built on main's working
-  tree (not `make signoff` from a clean checkout with an empty build folder)
-  and signed off. Its two ECO rounds meet 7.042 ns in the flow's own timing
-  (+0.122 ns, 87 instances touched), but the revision's views and sign-off
-  and the end of the metal-only change's sign-off were not reached in run
-  15. `views/base` holds run 15's base views
-  (its abstract byte-equal to release 1.1's), while `views/eco` still holds
-  release 1.1's revision views, which do not match main's rounds; release
-  1.1's views stay at its commit. The picture at the top is run 15's base.
-  `runs/signoff.csv` stays release 1.1's record.
+- `make signoff` in run 16 ended on `Error 1`, because the metal-only
+  change's sign-off failed its record check (no row in `runs/signoff.csv`;
+  the Makefile ran it without `--record`). The Makefile was corrected after
+  the run, and that sign-off passed when run again alone with `--record`
+  on the same build folder; a `make signoff` with the corrected Makefile has
+  not been run. Three sign-offs that write `runs/signoff.csv` with
+  `--record` side by side could end at the same moment; whether the command
+  guards that file against two writers was not looked into.
+- `make signoff` at `SIGNOFF_JOBS=6` used up to about 45 GB of this
+  machine's 48 GB with the base's and the metal-only change's sign-offs
+  beside round 2 (run 16), and the machine has no swap of its own; a swap
+  file was added during run 16. A smaller `SIGNOFF_JOBS` is safer on a
+  machine of this size.
+- The tree builder's script (`flow/cts.tcl`) sorts the clock root nets by
+  OpenROAD's object handles, which follow memory addresses, so its log lists
+  the roots in an order that changes from run to run. Run 16's views equal
+  run 15's byte for byte, so the order changed no result there, but the
+  script does not rule it out.
 - The spare flops hang on the clock net of their nearest scan flop, which
   may be a gated one, so a late fix that needs a free-running register must
   pick a spare flop on the ungated clock.
@@ -187,9 +200,9 @@ Open, and weaknesses:
   pin that was not touched (run 09). Every pin that failed is on the bottom
   macro row, the only one whose pins straddle a gcell row, and run 15 keeps
   the gcell rows clear of the SRAM pins and no longer redraws those nets.
-  The closing stage of run 15 routed without `DRT-1231`, but the cause was
-  not reproduced on a copy of release 1.1's database, so it rests on that
-  geometry and on run 15's stages.
+  The closing stages and rounds of runs 15 and 16 routed without
+  `DRT-1231`, but the cause was not reproduced on a copy of release 1.1's
+  database, so it rests on that geometry and on those runs' stages.
 - Detailed routing after an extraction in the same OpenROAD session stopped
   on wires at port pins that it read as non-orthogonal (`DRT-1010`), so the
   closing stage extracts in a session of its own. The cause is not known.
@@ -207,7 +220,7 @@ Open, and weaknesses:
   the bar is 26). `make survivors` proves that two of them (a read-select
   qualifier in the R store and the weight group's clock gate held open)
   change no output in any cycle (unit proofs joined by a written argument,
-  `tests/formal/README.rst`). On main after release 1.1 it also proves the third,
+  `tests/formal/README.rst`). From release 1.2 it also proves the third,
   `set_start_next` without its frame qualifier, except one step of the
   argument that joins its unit proofs: that the chirp gate gives an edge in
   each of the three cycles after a set start, which rests on reasoning
@@ -223,7 +236,8 @@ Open, and weaknesses:
 - Seen in run 12 and not followed up: the electrical check's worst fanout
   differs between the two revisions on an unchanged net, and the sign-off's
   frozen check counts added and moved cells differently from the budget
-  script (`runs/12-release-signoff.rst`).
+  script (`runs/12-release-signoff.rst`; in run 16, 6 added against the
+  script's 30).
 
 ## Using it
 
@@ -245,7 +259,8 @@ and runs the flow through global placement followed by its constraint, macro and
 (`flow/check.tcl`), the floorplan and scan check
 (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed
 database. Other targets: `make flow` (to detailed placement), `make gds` (to
-`build/flow/6_final.gds`, about three and a half hours at 8 threads), `make timing`
+`build/flow/6_final.gds`, 2 h 10 min at 8 threads on an otherwise idle
+machine in run 16), `make timing`
 (the flow's slack in one session a mode and corner), `make -k checks` (the
 project's own checks on `build/flow/6_final.odb`), `make ir-sources` (the
 IR-drop feed points, `signoff/stap.sources.toml`), `make image`,
@@ -263,8 +278,9 @@ views (reusing each stage whose inputs' content is unchanged), runs the ECO
 rounds and their views, runs `signoff run --record` on
 `signoff/stap.toml` and `signoff/stap_eco.toml`, the own checks on both
 final databases and the change budget, runs the metal-only change on the
-base with `signoff run signoff/stap_metal.toml`, and prints one line for
-each. `make metal` runs the metal-only change alone (`build/metal`), `make
+base with `signoff run signoff/stap_metal.toml --record`, and prints one
+line for each (4 h 27 min at `SIGNOFF_JOBS=6` from an empty build folder in
+run 16, up to about 45 GB of memory). `make metal` runs the metal-only change alone (`build/metal`), `make
 check-pins` compares a built abstract's pins with release 1.1's, and
 `scripts/redrawn_nets.py START PLACED [FINAL]` counts the nets that a
 closing stage or round redrew.
