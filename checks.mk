@@ -1,10 +1,10 @@
 CHECKS := build/checks
 OWN_CHECKS := check-scan check-insertion check-four-state check-utilization check-idle-power check-topmetal2 check-pins
-.PHONY: checks ir-sources $(OWN_CHECKS)
+.PHONY: checks ir-sources power-breakdown $(OWN_CHECKS)
 
 # make -k checks runs every one; they judge the final database unless ODB is given on the command line
 checks: $(OWN_CHECKS)
-$(OWN_CHECKS) ir-sources: ODB := 6_final.odb
+$(OWN_CHECKS) ir-sources power-breakdown: ODB := 6_final.odb
 
 CHECK_THREADS := 3
 CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -89,6 +89,21 @@ check-idle-power:
 	@timeout 900 $(POWER_DIR)/obj/power_window +idle +vcd=$(POWER_DIR)/idle.vcd > $(POWER_DIR)/idle.log 2>&1 || { tail -3 $(POWER_DIR)/idle.log; exit 1; }
 	@CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(POWER_DIR) $(OPENROAD) scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 		grep -E '^(busy|idle|Error)' $(POWER_DIR)/power.log || tail -3 $(POWER_DIR)/power.log; exit $$status
+
+# the sign-off's workload power by clock tree, unit and kind of cell, held against its report
+# the tree is walked on the database that the table was made from, so stap_eco takes OUT=build/eco/round2
+POWER_CONFIG ?= stap
+POWER_TABLE ?= build/signoff/$(POWER_CONFIG)/power/instances.tsv
+POWER_REPORT ?= build/signoff/$(POWER_CONFIG)/report.json
+power-breakdown: BREAKDOWN_DIR = $(CHECKS)/power_breakdown/$(POWER_CONFIG)
+power-breakdown:
+	@test -f $(OUT)/$(ODB) || { echo "$(OUT)/$(ODB) is missing"; exit 1; }
+	@mkdir -p $(BREAKDOWN_DIR)
+	@rm -f $(BREAKDOWN_DIR)/clock_tree.tsv
+	@CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(BREAKDOWN_DIR) $(OPENROAD) scripts/clock_tree.tcl > $(BREAKDOWN_DIR)/clock_tree.log 2>&1 || \
+		{ tail -3 $(BREAKDOWN_DIR)/clock_tree.log; echo "no clock tree from $(OUT)/$(ODB)"; exit 1; }
+	@python3 scripts/power_breakdown.py $(POWER_TABLE) $(BREAKDOWN_DIR)/clock_tree.tsv $(POWER_REPORT) > $(BREAKDOWN_DIR).txt 2>&1; status=$$?; \
+		cat $(BREAKDOWN_DIR).txt; exit $$status
 
 # the abstract's pins against release 1.1's, which the pin plan was written from
 PIN_REFERENCE := 3e0aed2

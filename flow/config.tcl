@@ -58,15 +58,29 @@ set place_density 0.60
 set timing_driven 1
 
 # clock tree
+# the trunk, its taps and the macro branches drive long channel wires and keep the strongest buffer;
+# every other clock buffer starts at the size of its role and is then sized to the load it drives
 set trunk_spacing 230.0
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_16
 set branch_buffer sg13g2_buf_16
 set clock_root_buffer sg13g2_buf_16
+set gate_drive_buffer sg13g2_buf_8
+set port_branch_buffer sg13g2_buf_4
+set port_delay_buffer sg13g2_buf_2
+set tree_root_buffer sg13g2_buf_8
+set tree_buffer sg13g2_buf_8
+set leaf_buffer sg13g2_buf_4
+set split_buffer sg13g2_buf_4
+set relay_buffer sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# a leaf buffer drives 8 clock pins (23.5 fF) and about 20 fF of wire within 60 um, a 0.10 ns edge
+# from sg13g2_buf_4 at the slow corner, below the 0.165 ns at which the routed clock pins are relayed
 set cluster_size 8
 set cluster_diameter 60
 set buffer_distance 250
+set clock_slew_target 0.14
+set merge_span 400.0
 set macro_clock_lead 0.8
 set setup_margin 0.0
 set hold_margin 0.05

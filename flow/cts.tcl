@@ -130,7 +130,7 @@ foreach iterm [loads $clock_net] {
 }
 foreach iterm [loads $clock_net] { $iterm disconnect }
 set root_net [add_buffer clock_input $clock_root_buffer $pin_x [$core yMin] $clock_net]
-set ungated_net [add_buffer clock_ungated $clock_root_buffer [expr {$pin_x - [um 20.0]}] [$core yMin] $root_net]
+set ungated_net [add_buffer clock_ungated $tree_root_buffer [expr {$pin_x - [um 20.0]}] [$core yMin] $root_net]
 
 # ungated port registers, and leaf gates that clock any, go on two branches behind a delay chain,
 # because the gated port registers sit a root gate and a trunk further down, and the specification
@@ -148,7 +148,6 @@ foreach iterm $ungated_loads {
     }
 }
 # the chain is longer than any branch needs and is cut after the deepest tap once the tree is built
-set port_delay_buffer [lindex $clock_buffers 0]
 set port_delay_levels 28
 set port_delays {}
 set input $root_net
@@ -160,7 +159,7 @@ set port_branches {}
 foreach {name iterms} [list port_clock_registers $port_register_loads port_clock_gates $port_gate_loads] {
     if {![llength $iterms]} continue
     set x [expr {$pin_x - [um [expr {$name eq "port_clock_registers" ? 40.0 : 60.0}]]}]
-    set branch [add_buffer $name $clock_root_buffer $x [$core yMin] $input]
+    set branch [add_buffer $name $port_branch_buffer $x [$core yMin] $input]
     foreach iterm $iterms { $iterm connect $branch }
     lappend port_branches $name
 }
@@ -174,8 +173,8 @@ foreach gate $root_gates {
 }
 puts "root gates: [lmap gate $root_gates { $gate getName }]"
 
-# a strong buffer right after each root gate that clocks no macro, because the gate alone cannot
-# drive the wire to the root of its tree
+# a buffer right after each root gate that clocks no macro, because the gate alone cannot drive
+# the wire to the root of its tree
 set scripted_nets [list $clock_net $root_net {*}$port_delays]
 foreach gate $root_gates {
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -184,7 +183,7 @@ foreach gate $root_gates {
     foreach iterm $sinks { $iterm disconnect }
     lappend scripted_nets $gated_net
     lassign [$gate getLocation] x y
-    set output [add_buffer [$gate getName]_drive $clock_root_buffer [expr {$x + [[$gate getMaster] getWidth] / 2}] [expr {$y + 2 * $row_height}] $gated_net]
+    set output [add_buffer [$gate getName]_drive $gate_drive_buffer [expr {$x + [[$gate getMaster] getWidth] / 2}] [expr {$y + 2 * $row_height}] $gated_net]
     foreach iterm $sinks { $iterm connect $output }
 }
 
@@ -274,12 +273,13 @@ foreach net [concat [clock_nets $clock_net] [clock_nets $config_clock_net]] {
     if {[llength [loads $net]] == 0} continue
     lappend cts_nets $net
 }
-set cts_nets [lsort -unique $cts_nets]
+# sorted by name, since the tree builder's order follows this list and handles follow memory addresses
+set cts_nets [lsort -unique [lmap net $cts_nets { $net getName }]]
 puts "trunk levels: [llength $heights], taps: [llength $tap_nets], nets for the tree builder: [llength $cts_nets]"
 
 # the kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks
-clock_tree_synthesis -clk_nets [lmap net $cts_nets { $net getName }] \
-    -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $cts_nets \
+    -root_buf $tree_root_buffer -tree_buf $tree_buffer -sink_clustering_buffer $leaf_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -distance_between_buffers $buffer_distance -apply_ndr none -repair_clock_nets
 
@@ -298,7 +298,7 @@ foreach net [clock_nets $clock_net] {
         set x [expr {round([tcl::mathop::+ {*}[lmap iterm $members { lindex [$iterm getAvgXY] 1 }]] / double([llength $members]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap iterm $members { lindex [$iterm getAvgXY] 2 }]] / double([llength $members]))}]
         foreach iterm $members { $iterm disconnect }
-        set output [add_buffer [$net getName]_split_$group $clock_root_buffer $x $y $net]
+        set output [add_buffer [$net getName]_split_$group $split_buffer $x $y $net]
         [$block findInst [$net getName]_split_$group] setPlacementStatus PLACED
         foreach iterm $members { $iterm connect $output }
     }
@@ -318,13 +318,68 @@ foreach net [clock_nets $clock_net] {
         if {abs($x - $driver_x) + abs($y - $driver_y) < [um 600.0]} continue
         $iterm disconnect
         set name [[$iterm getInst] getName]_relay
-        set output [add_buffer $name [lindex $clock_buffers 1] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $net]
+        set output [add_buffer $name $relay_buffer [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $net]
         [$block findInst $name] setPlacementStatus PLACED
         $iterm connect $output
         incr relayed
     }
 }
 puts "far clock sinks relayed: $relayed"
+
+# the trunk, taps, macro branches, the port delay chain and the input buffer keep their cells
+proc clock_buffer {inst} {
+    set output [$inst findITerm X]
+    if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0 || $output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+    return [expr {[[$output getNet] getSigType] eq "CLOCK"}]
+}
+proc sized_clock_buffer {inst} {
+    if {![clock_buffer $inst]} { return 0 }
+    return [expr {![regexp {^(trunk_|tap_|macro_clock_|port_delay_|clock_input$)} [$inst getName]]}]
+}
+proc driver_inst {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+# tree levels that only pass the clock on: a tree builder's buffer that drives buffers alone hands
+# its loads to the buffer above it where that stays within the fanout limit and merge_span
+set merged 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name [lsort [lmap inst [$block getInsts] { expr {[string match clkbuf_* [$inst getName]] ? [$inst getName] : [continue]} }]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![clock_buffer $inst]} continue
+        set output [[$inst findITerm X] getNet]
+        set input [[$inst findITerm A] getNet]
+        set parent [driver_inst $input]
+        if {$parent eq "NULL" || ![clock_buffer $parent] || [regexp {^(trunk_|macro_clock_|port_delay_)} [$parent getName]]} continue
+        set children [loads $output]
+        if {[llength [lmap iterm $children { expr {[clock_buffer [$iterm getInst]] ? [continue] : $iterm} }]]} continue
+        set siblings [loads $input]
+        if {[llength $siblings] - 1 + [llength $children] > $cluster_size} continue
+        set xs {}
+        set ys {}
+        foreach iterm [concat $children $siblings [$parent findITerm X]] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span > $merge_span} continue
+        foreach iterm $children {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr merged
+        set changed 1
+    }
+}
+puts "repeating tree levels merged into their parents: $merged"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -333,6 +388,41 @@ estimate_parasitics -placement
 
 proc arrival {pin} { return [get_property [get_pins $pin] arrival_max_rise] }
 proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+# each clock buffer takes the smallest cell whose edge at its own output and at every load stays
+# within clock_slew_target at the slow corner, sized from the leaves up so that each one sees the
+# input capacitance of the cells below it; buffers that drive only buffers start at tree_buffer,
+# because sg13g2_buf_4 there made the latest clock arrival 0.65 ns later at the slow corner
+proc worst_slew {net} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+    return $slew
+}
+set order {}
+foreach net [concat [clock_nets $clock_net] [clock_nets $config_clock_net]] {
+    set driver [driver_inst $net]
+    if {$driver ne "NULL" && [sized_clock_buffer $driver]} { set order [linsert $order 0 $driver] }
+}
+set sizes [dict create]
+set held {}
+foreach inst $order {
+    set net [[$inst findITerm X] getNet]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend held $inst
+    }
+    set leaf [llength [lmap iterm [loads $net] { expr {[clock_buffer [$iterm getInst]] ? [continue] : $iterm} }]]
+    set smallest [expr {$leaf ? $leaf_buffer : $tree_buffer}]
+    foreach master [lrange $clock_buffers [lsearch -exact $clock_buffers $smallest] end] {
+        replace_cell [$inst getName] $master
+        if {[worst_slew $net] <= $clock_slew_target} break
+    }
+    dict incr sizes $master
+}
+puts "clock buffers sized to their loads: [lsort -stride 2 $sizes]"
+detailed_placement
+foreach inst $held { $inst setPlacementStatus FIRM }
+estimate_parasitics -placement
 
 # macro clock pins tapped lower on the trunk, so that they lead their row's capture flops by
 # macro_clock_lead at the slow corner, which gives the read path its margin and meets the macro input hold

@@ -43,6 +43,15 @@ proc cell_power {window} {
     return [expr {1e3 * ($watts(Total) - $watts(Macro) - $watts(Pad))}]
 }
 set busy [cell_power busy]
+
+# the busy window's power of each instance, in the sign-off's table format, for the power breakdown
+set table [open $folder/busy_instances.tsv w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach inst [sta::network_leaf_instances] {
+    puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+}
+close $table
+
 set idle [cell_power idle]
 set share [expr {100.0 * $idle / $busy}]
 puts [format "idle standard-cell power %.3f mW, %.1f%% of %.3f mW at full load, limit %.0f%%" $idle $share $busy $idle_limit]

@@ -63,6 +63,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL carries the scan ports, with scan_out tied low, and test_mode only opens the clock gates and bypasses the reset synchronizers"
 
+# workload power at the typical corner, to come 15% below release 1.2's 62.77 mW (at most 53.35 mW);
+# recorded without a bound until a base meets it
+[[goal]]
+figure = "power_mw"
+
 # hand-off views kept in the repository, against the ones built from this database
 [[rebuilt]]
 committed = "views/base/stap_top.lef"

@@ -79,6 +79,11 @@ reason = "scan chains are stitched after global placement; the RTL carries the s
 figure = "period_ns"
 max = 7.042
 
+# workload power at the typical corner, to come 15% below release 1.2's 65.50 mW (at most 55.67 mW);
+# recorded without a bound until a base meets it
+[[goal]]
+figure = "power_mw"
+
 # hand-off views kept in the repository, against the ones built from this database
 [[rebuilt]]
 committed = "views/eco/stap_top.lef"
