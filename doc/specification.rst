@@ -565,56 +565,142 @@ assertion.
 
 The insertion delay from the clk pin to any register or macro clock pin is at
 most 3.0 ns at the slow corner, so that the chip top can balance the block
-with the Doppler block. The first plan budgeted 0.36 ns for the input buffer
-and root gate, 1.60 ns for a scripted trunk up the centre gap and 0.55 ns for
-the local levels. The built tree spends less in its trunk and more in its
-local levels, because the trunk's taps lie up to 1.3 mm from their flops and
-the local levels hold the tree builder's buffers, the nets split to the
-fanout limit of 8 and the relays to far sinks. The budget is therefore set
-from the tree of run 08, taken at its latest sink (``qrd.train_half_reg``)
-by the insertion check:
+with the Doppler block. The insertion check splits each path at its latest
+sink into the input buffer and root gate, the part between the root gate
+and the leaf gate or the tap's tree (the scripted trunk, or a gate driver
+and the tree builder's levels above a leaf gate), and the local levels
+below. The first plan budgeted 0.36 ns, 1.60 ns and 0.55 ns for them. The
+budget below was set from the tree of run 08 and holds the total to 2.95 ns.
+Run 17 is the first tree with cells sized to their loads, and its latest
+sink (``qrd.train_half_reg``, behind the array gate, a leaf gate and a
+relay) spends more than its level's budget between the root gate and the
+leaf gate, because that run's sizing measured inner buffers without their
+wires (runs, run 17):
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - budget (ns)
-     - run 08, slow corner (ns)
      - run 13, slow corner (ns)
+     - run 16, slow corner (ns)
+     - run 17, slow corner (ns)
    * - input buffer and root gate
      - 0.40
-     - 0.376
      - 0.377
-   * - trunk, from the root gate to the tap
+     - 0.379
+     - 0.339
+   * - from the root gate to the leaf gate or tap tree
      - 1.10
-     - 1.055
      - 1.137
-   * - local levels, from the tap to the register
-     - 1.45
+     - 1.110
      - 1.441
+   * - local levels, from the leaf gate or tap tree to the register
+     - 1.45
      - 0.945
+     - 0.900
+     - 1.132
    * - total
      - 2.95
-     - 2.871
      - 2.458
+     - 2.390
+     - 2.911
    * - margin to the specification's 3.0 ns
      - 0.05
-     - 0.129
      - 0.542
+     - 0.610
+     - 0.089
 
-The trunk has nine sg13g2_buf_16 stages about 230 um apart. At the typical
-and fast corners the same sink is reached at 2.018 ns and 1.502 ns, and both
-modes give the same figures, since the shift mode only opens the gates. The
-port registers hang on branches of their own behind delay chains that hold
-them within 0.5 ns of their mean, so on their paths the insertion check
-counts up to 1.78 ns before the first gate; those paths end well before the
-latest sink. In run 13, with the registered root-gate enables, the same sink
-takes 0.037 ns more than its level's budget in the trunk and 0.5 ns less in
-the local levels; the insertion check holds the total, which is 2.458 ns.
-The chip top must budget the block at the insertion of the release that it
-takes (2.87 ns for release 1.0, 2.46 ns for release 1.1 from run 13's
-databases, 2.39 ns for release 1.2 from run 16's), and any
-change to the tree is held to the 2.95 ns total.
+At the typical and fast corners the same sink is reached at 1.886 ns and
+1.283 ns in run 17, and both modes give the same figures, since the shift
+mode only opens the gates. The port registers hang on branches of their own
+behind delay chains that hold them within 0.5 ns of their mean, so on their
+paths the insertion check counts up to 1.88 ns before the first gate; those
+paths end well before the latest sink. The chip top must budget the block at
+the insertion of the release that it takes (2.87 ns for release 1.0, 2.46 ns
+for release 1.1 from run 13's databases, 2.39 ns for release 1.2 from run
+16's), and any change to the tree is held to the 2.95 ns total.
+
+The trunk has nine sg13g2_buf_16 stages about 230 um apart, and its taps and
+macro branches keep sg13g2_buf_16 for their channel wires. Every other clock
+buffer is chosen by the load it drives. The tree builder is given
+sg13g2_buf_8 for its root and inner levels and sg13g2_buf_4 for its leaves,
+which are clusters of at most 8 clock pins within 60 um: 8 pins take
+23.5 fF and the cluster's wire about 20 fF, which sg13g2_buf_4 drives with a
+0.10 ns edge at the slow corner. A tree level that only passes the clock on,
+a buffer that drives nothing but buffers, hands its loads to the buffer above
+it wherever that buffer stays within the fanout limit of 8 and its net within
+400 um, which removed 44 buffers in run 17. Every buffer outside the trunk,
+taps, macro branches, input buffer and port delay chain then starts at the
+cell of its role, sg13g2_buf_4 at a leaf and sg13g2_buf_8 above it, and is
+stepped up to the next drive while the edge at its output or at a load
+exceeds 0.14 ns at the slow corner. Each round measures every buffer on a
+fresh placement estimate before it changes any, since a replaced cell drops
+the estimate of its nets. Inner levels start at sg13g2_buf_8, because
+sg13g2_buf_4 there made the latest arrival 0.65 ns later at the tree stage.
+The gate drivers start at sg13g2_buf_8, the port branches and the nets split
+to the fanout limit at sg13g2_buf_4, the relays to far sinks stay at
+sg13g2_buf_8 at least, and the port delay chain is sg13g2_buf_2. After
+detailed routing, the routing repair steps up any clock buffer whose
+extracted edge exceeds 0.165 ns at the slow corner before it relays far
+clock pins. The tree holds no inverters apart from the tree builder's dummy
+loads, which drive nothing.
+
+Release 1.2's tree used sg13g2_buf_16 for every buffer, because the tree
+builder was given only a root cell and took it for every level. Its clock
+network spent 22.66 mW of the block's 62.77 mW at the sign-off's workload.
+Of its 2,693 buffers, 1,557 spent under 1 uW each below mostly closed gates
+and 829 over 10 uW each. The clock network by stage of the tree, at the typical corner
+and the workload's activity (``make power-breakdown`` on each run's sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 16 buffers
+     - run 16 (mW)
+     - run 17 buffers
+     - run 17 (mW)
+   * - input buffer, port branches and delay chain
+     - 15
+     - 0.231
+     - 16
+     - 0.170
+   * - trunk, taps, macro branches and gate drivers
+     - 22
+     - 0.753
+     - 22
+     - 0.775
+   * - local levels below the taps and gates
+     - 2,656
+     - 21.251
+     - 2,639
+     - 10.933
+   * - clock gates
+     - 168
+     - 0.333
+     - 168
+     - 0.313
+   * - dummy loads (inverters)
+     - 481
+     - 0.095
+     - 469
+     - 0.067
+   * - clock network
+     -
+     - 22.663
+     -
+     - 12.258
+
+Over the whole tree of run 17, 2,073 sg13g2_buf_4 take 6.46 mW, 534
+sg13g2_buf_8 take 4.02 mW and 58 sg13g2_buf_16 take 1.35 mW. Of the last,
+30 are dummy loads that the tree builder adds for balance. The routing
+repair added 16 relays for clock pins whose extracted edge exceeded 0.165 ns
+at the slow corner, against none in run 16. Run 17 sized its tree in one
+pass from the leaves up, in which a buffer whose loads had already been
+replaced was measured without its wires, so some leaves and inner buffers
+stayed smaller than their loads need; the figures above are that tree's,
+and the stepped rounds described above replaced the pass after it.
 
 cfg_clk runs at 50 MHz, asynchronous to clk. Only the held request copy and
 the held read data cross, as qualified data behind two-flop synchronizers on
@@ -895,6 +981,18 @@ requirement and the scan check therefore hold for the spare flops without an
 exception, and no chain ends on one, since a flop with a tied D reads as a
 synchronizer's first stage. A spare flop is already a sink of the clock tree,
 so a metal-only change can use it with the tree frozen.
+
+No spare flop is on the ungated clock. The ungated clk reaches only 29
+registers (the four root-gate enable registers, the activity controller's
+flags, the input front end's counters, the register port's handshake and
+the reset synchronizer), and none of them is the nearest scan flop of a
+spare cluster, so every spare flop takes a gated clock net. In run 17, as
+in run 16, 10 spare flops hang below the array gate, 6 below the chirp gate
+and 1 below the weight gate without a leaf gate between, and the other 32
+below leaf gates. A late fix that needs a free-running register therefore
+cannot be made in the metal layers alone. The nearest substitutes are the
+16 spare flops on the chirp and array gates, which see every edge while a
+chirp or a set is processed and none while the block is idle.
 
 With the core's 64,892 logic cells at global placement, run 15 placed 49
 clusters: 735 spare cells and 196 tie cells, 11,113 um2 in all, of which the

@@ -390,35 +390,45 @@ proc arrival {pin} { return [get_property [get_pins $pin] arrival_max_rise] }
 proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
 # each clock buffer takes the smallest cell whose edge at its own output and at every load stays
-# within clock_slew_target at the slow corner, sized from the leaves up so that each one sees the
-# input capacitance of the cells below it; buffers that drive only buffers start at tree_buffer,
-# because sg13g2_buf_4 there made the latest clock arrival 0.65 ns later at the slow corner
+# within clock_slew_target at the slow corner, from leaf_buffer at a leaf and tree_buffer above it,
+# because sg13g2_buf_4 on the inner levels made the latest clock arrival 0.65 ns later at this
+# stage; relays to far sinks keep relay_buffer at least. A replaced cell drops the placement estimate
+# of its nets, so every round measures all buffers on a fresh estimate and then steps the slow ones up.
 proc worst_slew {net} {
     set slew 0.0
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] { set slew [expr {max($slew, [get_property $pin slew_max])}] }
     return $slew
 }
-set order {}
+set sized {}
 foreach net [concat [clock_nets $clock_net] [clock_nets $config_clock_net]] {
     set driver [driver_inst $net]
-    if {$driver ne "NULL" && [sized_clock_buffer $driver]} { set order [linsert $order 0 $driver] }
+    if {$driver ne "NULL" && [sized_clock_buffer $driver]} { lappend sized $driver }
 }
-set sizes [dict create]
 set held {}
-foreach inst $order {
-    set net [[$inst findITerm X] getNet]
+foreach inst $sized {
     if {[$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
         lappend held $inst
     }
+    set net [[$inst findITerm X] getNet]
     set leaf [llength [lmap iterm [loads $net] { expr {[clock_buffer [$iterm getInst]] ? [continue] : $iterm} }]]
-    set smallest [expr {$leaf ? $leaf_buffer : $tree_buffer}]
-    foreach master [lrange $clock_buffers [lsearch -exact $clock_buffers $smallest] end] {
-        replace_cell [$inst getName] $master
-        if {[worst_slew $net] <= $clock_slew_target} break
-    }
-    dict incr sizes $master
+    replace_cell [$inst getName] [expr {[string match *_relay [$inst getName]] ? $relay_buffer : $leaf ? $leaf_buffer : $tree_buffer}]
 }
+for {set round 1} {$round <= [llength $clock_buffers] + 1} {incr round} {
+    estimate_parasitics -placement
+    set slow [lmap inst $sized { expr {[worst_slew [[$inst findITerm X] getNet]] > $clock_slew_target ? $inst : [continue]} }]
+    set stepped 0
+    foreach inst $slow {
+        set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$index + 1 >= [llength $clock_buffers]} continue
+        replace_cell [$inst getName] [lindex $clock_buffers [expr {$index + 1}]]
+        incr stepped
+    }
+    puts "clock buffer sizing round $round: [llength $slow] over [format %.2f $clock_slew_target] ns, $stepped stepped up"
+    if {!$stepped} break
+}
+set sizes [dict create]
+foreach inst $sized { dict incr sizes [[$inst getMaster] getName] }
 puts "clock buffers sized to their loads: [lsort -stride 2 $sizes]"
 detailed_placement
 foreach inst $held { $inst setPlacementStatus FIRM }

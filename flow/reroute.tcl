@@ -260,6 +260,30 @@ proc liberty_max_capacitance {lib} {
     return $limits
 }
 
+# clock buffers over the threshold on the extraction take the next larger cells until they meet it,
+# since the tree stage sized them on the placement estimate
+proc upsize_slow_clock_buffers {threshold} {
+    set upsized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set index [lsearch -exact $::clock_buffers [[$inst getMaster] getName]]
+        set output [$inst findITerm X]
+        if {$index < 0 || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set pins [get_pins -of_objects [get_nets [[$output getNet] getName]]]
+        set before [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        if {$before <= $threshold} continue
+        foreach master [lrange $::clock_buffers [expr {$index + 1}] end] {
+            replace_cell [$inst getName] $master
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+            if {$slew <= $threshold} break
+        }
+        if {$index + 1 < [llength $::clock_buffers]} {
+            puts [format "slow clock buffer %s: %.3f ns, now %s at %.3f ns" [$inst getName] $before $master $slew]
+            incr upsized
+        }
+    }
+    puts "slow clock buffers upsized: $upsized"
+}
+
 # register clock pins whose slew at the slow corner is over the threshold get a clock buffer at the
 # centre of such sinks of one tree net, fed from that net: the sign-off limits clock-pin slew at the
 # typical corner, which the flow does not load, and the threshold stands for it (config.tcl)

@@ -26,6 +26,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # clock-pin slew: run 07 signed off 4 address-replica flops at 184.5 ps against 150 ps at the typical
 # corner, where the same pins read 1.23 times that at the slow corner, so 150 ps less 10% is 0.165 ns here
+upsize_slow_clock_buffers 0.165
 relay_slow_clock_sinks 0.165 $relay_buffer
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin

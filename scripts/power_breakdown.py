@@ -10,6 +10,17 @@ SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl])")
 BUFFER = re.compile(r"sg13g2_(buf_|dlygate)")
 PHYSICAL = re.compile(r"sg13g2_(antenna|fill|decap|tie)")
 
+# the scripted stages of the tree by name, as the insertion budget counts them
+TREE_STAGES = [
+    ("input buffer, port branches and delay chain", re.compile(r"(clock_input|clock_ungated|port_clock_.*|port_delay_\d+)$")),
+    ("trunk, taps, macro branches and gate drivers", re.compile(r"(trunk_|tap_|macro_clock_).*|.*\.gate_drive$")),
+]
+LOCAL_STAGE = "local levels below the taps and gates"
+
+
+def tree_stage(name):
+    return next((stage for stage, pattern in TREE_STAGES if pattern.match(name)), LOCAL_STAGE)
+
 
 def fail(message):
     print(f"power breakdown: FAIL, {message}")
@@ -102,6 +113,7 @@ for name, (master, watts) in power.items():
         group = "clock buffers"
         add(detail["clock buffers by drive"], master, watts)
         add(detail["clock buffers by level"], f"level {level}", watts)
+        add(detail["clock buffers by stage"], tree_stage(name), watts)
         add(detail["clock buffers by nearest gate"], f"{root}, ungated" if gate == "ungated" else gate, watts)
         clock_buffers.append((watts, name, master, level, gate, root))
     elif kind == "inverter":
@@ -131,7 +143,7 @@ if total <= 0.0 or abs(grouped - total) > 1e-9 * total:
     fail(f"the groups add to {grouped * 1e3:.6f} mW against the table's {total * 1e3:.6f} mW")
 
 shares("group", ranked(summary), total)
-for title in ["clock buffers by drive", "clock buffers by level", "clock inverters by drive", "registers by unit",
+for title in ["clock buffers by drive", "clock buffers by stage", "clock buffers by level", "clock inverters by drive", "registers by unit",
               "combinational by unit", "data buffers by drive", "macros"]:
     rows = ranked(detail[title])
     if title == "clock buffers by level":
