@@ -105,6 +105,64 @@ to the chip top's own.
 Metal fill and density are left to the chip top. The block's GDS holds
 filler cells in its rows and no metal fill.
 
+Power
+-----
+
+Power is the sign-off's figure at the typical corner (1.2 V, 25 C) with the
+activity of the testbench's sustained workload, one chirp of 512 bins every
+4,096 cycles. Idle power is the own check's standard-cell power with the
+clock running and no chirp, against its own full-load window, which is
+busier than the workload. For release 1.2 (run 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, 136 MHz
+     - revision, 142 MHz
+   * - workload power
+     - 62.77 mW
+     - 65.50 mW
+   * - supply current at 1.2 V
+     - 52.3 mA
+     - 54.6 mA
+   * - idle standard-cell power
+     - 1.465 mW, 1.8% of full load
+     - 1.464 mW, 1.8% of full load
+
+The base's workload power by group (``make power-breakdown``,
+``runs/17-power-breakdown-release-1.2-base.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - power (mW)
+   * - registers
+     - 9,881
+     - 22.96
+   * - clock buffers
+     - 2,693
+     - 22.24
+   * - combinational cells
+     - 48,809
+     - 8.74
+   * - data buffers
+     - 10,823
+     - 6.76
+   * - SRAM macros
+     - 10
+     - 1.64
+   * - clock gates and dummy loads
+     - 649
+     - 0.43
+
+The SRAM selects follow each access, so the macros' share is small. The
+next release's clock tree, sized to its loads, lowered the base's workload
+power to 52.34 mW (43.6 mA) in run 17, which is not a release; a chip top
+should budget release 1.2's figures until one is declared.
+
 Clocks and timing
 -----------------
 

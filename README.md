@@ -65,6 +65,30 @@ signed off**: two timing ECO rounds (`make eco`) take setup at 7.042 ns from
 0.12% of the instances touched and 0.03% of cell area added, netlist, clock
 tree, ports, pins and outline unchanged from the base.
 
+### Toward release 1.3: workload power
+
+Release 1.2's clock tree used sg13g2_buf_16 for every buffer and spent
+22.66 mW of the base's 62.77 mW. From commit b9b89fa the tree builder gets
+its tree and leaf cells by name, levels that only pass the clock on are
+merged into the buffer above, and every clock buffer outside the trunk and
+taps is sized to its load (specification, Clocks, gating and reset;
+`make power-breakdown` sums the sign-off's power table by group, tree stage,
+drive and unit). Run 17 (`runs/17-clock-tree-power.rst`), one `make signoff`
+on a fresh clone of commit b9b89fa with an empty build folder, gave a base
+whose sign-off power table sums to 52.34 mW, 16.6% below release 1.2 and
+under the job's 53.35 mW, with the clock network at 12.26 mW, idle power
+1.7% of full load, no overflow, and every own check passing. Its base is
+not signed off: the clocks check failed on one port register
+(`register_open_reg`, 0.516 ns from the mean against 0.5 ns), the insertion
+came to 2.911 ns (limit 3.0 ns, budget 2.95 ns), and the committed timing
+models are release 1.2's, so rebuilt failed as expected. Both misses come
+from a fault of that run's sizing, which timed buffers whose loads it had
+just resized without their wires; commit 2f4c3d9 sizes in rounds on fresh
+estimates and steps up slow clock buffers after routing, which has been
+tried at the tree stage only (latest arrival 3.192 to 2.908 ns there). The
+metal-only change failed on run 17's base with two shorts against a held
+clock wire. Release 1.3 is not declared; the tables below are release 1.2's.
+
 ### 136 MHz base
 
 Figures of release 1.2 from run 16's sign-off (`runs/16-signoff-base.txt`,
@@ -157,27 +181,35 @@ sessions (`clear_gcell_rows`), the metal-only change (`eco/metal`,
 
 Open, and weaknesses:
 
-- `make signoff` in run 16 ended on `Error 1`, because the metal-only
-  change's sign-off failed its record check (no row in `runs/signoff.csv`;
-  the Makefile ran it without `--record`). The Makefile was corrected after
-  the run, and that sign-off passed when run again alone with `--record`
-  on the same build folder; a `make signoff` with the corrected Makefile has
-  not been run. Three sign-offs that write `runs/signoff.csv` with
-  `--record` side by side could end at the same moment; whether the command
-  guards that file against two writers was not looked into.
-- `make signoff` at `SIGNOFF_JOBS=6` used up to about 45 GB of this
-  machine's 48 GB with the base's and the metal-only change's sign-offs
-  beside round 2 (run 16), and the machine has no swap of its own; a swap
-  file was added during run 16. A smaller `SIGNOFF_JOBS` is safer on a
-  machine of this size.
-- The tree builder's script (`flow/cts.tcl`) sorts the clock root nets by
-  OpenROAD's object handles, which follow memory addresses, so its log lists
-  the roots in an order that changes from run to run. Run 16's views equal
-  run 15's byte for byte, so the order changed no result there, but the
-  script does not rule it out.
-- The spare flops hang on the clock net of their nearest scan flop, which
-  may be a gated one, so a late fix that needs a free-running register must
-  pick a spare flop on the ungated clock.
+- Release 1.3's base (the sized clock tree) is not signed off. Run 17's
+  base missed the port register skew by 16 ps and gave 2.911 ns of
+  insertion, both from its sizing fault; the corrected sizing (commit
+  2f4c3d9) has not been through a full run, so its power at sign-off, its
+  insertion and its skew are not known. The views in `views/` are release
+  1.2's, and `runs/signoff.csv` holds release 1.2's rows, so the rebuilt and
+  record checks fail on a base with the new tree until the next
+  `make signoff` records it and its views are committed.
+- The metal-only change failed on run 17's base: it split another net than
+  on release 1.2's base, and its routing on Metal1 to Metal3 left two
+  shorts against the held clock wire `clknet_2_1_0__108662_` on Metal2. The
+  scratch session's router does not see the held wiring.
+- `make signoff` now runs its three sign-offs one after another, so that
+  only one writes `runs/signoff.csv` at a time, and builds the ECO rounds
+  and the metal-only change while the base is signed off; it samples memory
+  every 20 s and prints the peak. Run 17 is the first to run it
+  (`SIGNOFF_JOBS=8`); whether it fits the machine's memory without swap
+  over a whole run is in run 17's record as far as that run went.
+- The tree builder's dummy loads include 30 sg13g2_buf_16, and 46 clock
+  buffers stay over the 0.14 ns sizing target as sg13g2_buf_16 at the tree
+  stage (long wires); the routing repair relays the clock pins behind them.
+- Register power (22.9 mW) was left as it is: of the registers clocked in
+  nearly every cycle whose data rarely changes, almost all have no enable in
+  the RTL, and a smaller clock-gate group gains about 0.08 mW (run 17's
+  record). Downsizing data cells with slack at 7.042 ns saved 0.5 mW in a
+  trial but quadrupled the TNS left to the ECO rounds, and was not applied.
+- No spare flop is on the ungated clock (specification, Spare cells), so a
+  late fix that needs a free-running register cannot be made in the metal
+  layers alone.
 - The metal-only change finds its long net by a rule that found 2 usable
   nets of 120 on run 15's base; the global router of its scratch session
   does not see the held wiring, and its DEF reader covers only what OpenROAD
@@ -234,10 +266,11 @@ Open, and weaknesses:
   survivor rests on reasoning and on simulation of a second copy beside the
   original (`doc/verification.rst`). No port test can catch any of the four.
 - Seen in run 12 and not followed up: the electrical check's worst fanout
-  differs between the two revisions on an unchanged net, and the sign-off's
-  frozen check counts added and moved cells differently from the budget
-  script (`runs/12-release-signoff.rst`; in run 16, 6 added against the
-  script's 30).
+  differs between the two revisions on an unchanged net. The frozen check
+  and the budget script count added cells differently: in run 16 the frozen
+  check counted 6 and the script 30, and the 24 between are the rounds'
+  antenna diodes (20 in round 1 and 4 in round 2 by their change lists),
+  which the script counts and the frozen check does not.
 
 ## Using it
 
@@ -275,12 +308,17 @@ eco` runs the timing ECO rounds (`eco/round.tcl`, settings per round in
 base's (`build/eco/round1` and `round2`), with their timing and change budget
 (`scripts/eco_budget.py`). `make signoff` builds the base to GDS and its
 views (reusing each stage whose inputs' content is unchanged), runs the ECO
-rounds and their views, runs `signoff run --record` on
-`signoff/stap.toml` and `signoff/stap_eco.toml`, the own checks on both
-final databases and the change budget, runs the metal-only change on the
-base with `signoff run signoff/stap_metal.toml --record`, and prints one
-line for each (4 h 27 min at `SIGNOFF_JOBS=6` from an empty build folder in
-run 16, up to about 45 GB of memory). `make metal` runs the metal-only change alone (`build/metal`), `make
+rounds, their views and the metal-only change while `signoff run --record`
+signs off `signoff/stap.toml`, runs the own checks on both final databases
+and the change budget, then signs off `signoff/stap_eco.toml` and
+`signoff/stap_metal.toml` with `--record`, one after the other, and prints
+one line for each and the memory peak (4 h 27 min at `SIGNOFF_JOBS=6` from
+an empty build folder in run 16, when the three sign-offs still ran side by
+side and took up to about 45 GB). `make power-breakdown` sums the base's
+sign-off power table (`POWER_CONFIG=stap_eco OUT=build/eco/round2` for the
+revision's) by group, stage and level of the clock tree, drive and unit, and
+fails when the table does not parse or its total is more than 1% from the
+sign-off's figure. `make metal` runs the metal-only change alone (`build/metal`), `make
 check-pins` compares a built abstract's pins with release 1.1's, and
 `scripts/redrawn_nets.py START PLACED [FINAL]` counts the nets that a
 closing stage or round redrew.
