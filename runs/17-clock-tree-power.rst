@@ -144,7 +144,54 @@ sums to 52.342 mW, 16.6% below release 1.2's 62.768 mW and under the
      - 62.768
      - 52.342
 
-The supply current at 1.2 V is 43.6 mA against 52.3 mA.
+The supply current at 1.2 V is 43.6 mA against 52.3 mA. The breakdowns are
+``17-power-breakdown-base.txt`` and ``17-power-breakdown-eco.txt``, and
+release 1.2's are ``17-power-breakdown-release-1.2-base.txt`` and
+``-eco.txt``, each summing to its sign-off's figure within 0.001%. The
+script was seen to fail on a table cut in mid-line (``line 67624 has 5
+columns, not 6``), on one cut at a line boundary (``55,718 instances of the
+database are not in the table``), on a mangled number, on a missing report
+and on a file that is not a database.
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/stap.toml --record`` ended in ``SIGNOFF FAIL stap
+(not signed off): 28 passed; failed: clocks, rebuilt``
+(``17-signoff-base.txt``). Its figures against run 16's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 17
+   * - setup slack at 7.353 ns, slow corner
+     - +0.179 ns
+     - +0.128 ns
+   * - hold slack, fast corner
+     - +0.031 ns
+     - +0.010 ns
+   * - port register skew (limit 0.5 ns)
+     - 0.367 ns
+     - 0.516 ns
+   * - clock-pin slew, typical corner (limit 150 ps)
+     - 118.4 ps
+     - 108.4 ps
+   * - mean clock arrival at the port registers
+     - 2.029 ns
+     - 2.221 ns
+   * - workload power
+     - 62.77 mW
+     - 52.34 mW
+   * - drc
+     - 3 of 3 in 5,078 s
+     - 3 of 3 in 5,109 s
+
+The rebuilt check passed the abstract, whose pins and outline are unchanged,
+and failed the three timing models, which are release 1.2's. Its
+``--record`` wrote run 17's figures to the clone's ``runs/signoff.csv``;
+they were not committed, since the base is not signed off.
 
 Clock misses
 ------------
@@ -177,12 +224,32 @@ Rounds and the metal-only change
 --------------------------------
 
 Round 1 started from 57 failing endpoints at 7.042 ns (-0.183 ns, flow
-timing, against 29 and -0.132 ns in run 16) and changed 71 instances. The
-metal-only change rebuilt ``_127248_`` from two spare cells as before, but
-on this base it split another net (spare_38_buf2_0 takes 6 of 8 loads) and
-its routing on Metal1 to Metal3 left 2 shorts with the clock net
+timing, against 29 and -0.132 ns in run 16) and changed 71 instances; round
+2 started from 1 (-0.123 ns) and ended at +0.038 ns of setup and +0.146 ns
+of hold at 7.042 ns in the flow's timing. The change budget passed: 109 of
+75,289 instances touched (0.14%: 82 resized, 27 added) and +589.7 um2
+(0.05%). The own checks on round 2 all passed, with clk insertion 2.931 ns
+at most, utilization 50.09% and idle power 1.7% of full load.
+
+The revision's sign-off (``17-signoff-eco-partial.txt``) had passed every
+check but two when these notes were written, with drc still running:
+rebuilt failed on release 1.2's timing models as on the base, and clocks
+failed on the same port register (0.516 ns from the mean), which the rounds
+cannot move. Frozen passed 6 of 6 and slack 36 of 36. Its power table sums
+to 54.617 mW, 16.6% below release 1.2's 65.50 mW and under the 55.67 mW that
+the job aims at.
+
+The metal-only change rebuilt ``_127248_`` from two spare cells as before,
+but on this base it split another net (spare_38_buf2_0 takes 6 of 8 loads)
+and its routing on Metal1 to Metal3 left 2 shorts with the clock net
 ``clknet_2_1_0__108662_`` on Metal2, so ``make metal`` failed and its
 sign-off was not run.
+
+Memory, sampled every 20 s by ``make signoff``, peaked at 27.4 GB of 47 GB at
+16:53 UTC, with the base's sign-off, round 1, the metal-only change and the
+own checks side by side, and no swap was used up to 18:37 UTC. The run's
+remaining lines (the revision's drc and verdict, and the memory line) were
+not reached before the session ended.
 
 Not looked at in this run
 -------------------------

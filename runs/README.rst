@@ -186,10 +186,10 @@ figures that the sign-off's record check compares, written by
    * - :doc:`17-clock-tree-power`
      - b9b89fa (make signoff, empty build folder)
      - make signoff from an empty build folder with the clock tree sized by its loads: base to GDS and views, own checks, ECO rounds; base not signed off (clocks: one port register 0.516 ns from the mean; rebuilt: release 1.2's views); metal-only change failed; workload power 52.34 mW against 62.77 mW
-     - see the record
-     - see the record
-     - see the record
+     - +0.128 / 0.0 (base)
+     - +0.038 / 0.0 (round 2, flow timing)
+     - +0.010 (base)
      - 0
-     - see the record
+     - 0 (drc 3 of 3, base)
      - 1.30
      - 50.08% (base)

@@ -77,7 +77,10 @@ drive and unit). Run 17 (`runs/17-clock-tree-power.rst`), one `make signoff`
 on a fresh clone of commit b9b89fa with an empty build folder, gave a base
 whose sign-off power table sums to 52.34 mW, 16.6% below release 1.2 and
 under the job's 53.35 mW, with the clock network at 12.26 mW, idle power
-1.7% of full load, no overflow, and every own check passing. Its base is
+1.7% of full load, no overflow, and every own check passing; its ECO rounds
+met 7.042 ns in the flow's timing within the change budget, and the
+revision's power table sums to 54.62 mW (65.50 mW in release 1.2, 55.67 mW
+aimed at). Its base is
 not signed off: the clocks check failed on one port register
 (`register_open_reg`, 0.516 ns from the mean against 0.5 ns), the insertion
 came to 2.911 ns (limit 3.0 ns, budget 2.95 ns), and the committed timing
@@ -197,8 +200,9 @@ Open, and weaknesses:
   only one writes `runs/signoff.csv` at a time, and builds the ECO rounds
   and the metal-only change while the base is signed off; it samples memory
   every 20 s and prints the peak. Run 17 is the first to run it
-  (`SIGNOFF_JOBS=8`); whether it fits the machine's memory without swap
-  over a whole run is in run 17's record as far as that run went.
+  (`SIGNOFF_JOBS=8`): memory peaked at 27.4 GB of 47 GB with no swap used,
+  up to the revision's drc, which had not ended when the run was stopped,
+  so the whole target has not been seen to end.
 - The tree builder's dummy loads include 30 sg13g2_buf_16, and 46 clock
   buffers stay over the 0.14 ns sizing target as sg13g2_buf_16 at the tree
   stage (long wires); the routing repair relays the clock pins behind them.
