@@ -247,7 +247,7 @@ sign-off was not run.
 
 Memory, sampled every 20 s by ``make signoff``, peaked at 27.4 GB of 47 GB at
 16:53 UTC, with the base's sign-off, round 1, the metal-only change and the
-own checks side by side, and no swap was used up to 18:37 UTC. The run's
+own checks side by side, and no swap was used up to 18:30 UTC. The run's
 remaining lines (the revision's drc and verdict, and the memory line) were
 not reached before the session ended.
 
