@@ -12,12 +12,12 @@ $(METAL_DIR)/start.%: $(METAL_BASE)/6_final.%
 	cp $< $@
 
 $(METAL_DIR)/sums/change.sum: FORCE
-	$(call content_sum,eco/metal/change.tcl eco/metal/route.tcl eco/metal/wires.tcl flow/load.tcl flow/reroute.tcl flow/config.tcl constraints/func.sdc)
+	$(call content_sum,eco/metal/attempts.sh eco/metal/change.tcl eco/metal/route.tcl eco/metal/wires.tcl flow/load.tcl flow/reroute.tcl flow/config.tcl constraints/func.sdc)
 
 $(METAL_DIR)/6_final.odb: LOGS := $(METAL_DIR)/logs
 $(METAL_DIR)/6_final.odb: $(METAL_DIR)/sums/change.sum $(METAL_DIR)/start.odb $(METAL_DIR)/start.def \
 		$(METAL_DIR)/start.slow.spef $(METAL_DIR)/start.fast.spef
-	$(call stage,FLOW_OUT=$(METAL_DIR) METAL_THREADS=$(METAL_THREADS) $(OPENROAD) eco/metal/change.tcl,metal_change)
+	$(call stage,FLOW_OUT=$(METAL_DIR) METAL_THREADS=$(METAL_THREADS) eco/metal/attempts.sh $(OPENROAD) eco/metal/change.tcl,metal_change)
 
 $(METAL_DIR)/6_final.gds: LOGS := $(METAL_DIR)/logs
 $(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.odb

@@ -20,6 +20,12 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 proc ns {value} { format %.3f $value }
+proc read_file {path} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    return $text
+}
 proc seconds {value} { format %.3f [expr {$value * 1e9}] }
 proc timing_summary {} {
     return "setup wns [seconds [sta::worst_slack_cmd max]] ns, tns [seconds [sta::total_negative_slack_cmd max]] ns, hold wns [seconds [sta::worst_slack_cmd min]] ns"
@@ -84,8 +90,22 @@ proc output_iterm {inst} {
     error "[$inst getName] has no output"
 }
 
-# a spare is free while its output is open and each input is on a tie net that stays on the change's masks
+# spare cells that an earlier attempt could not route to past the held wiring (eco/metal/attempts.sh)
+set excluded {}
+if {[info exists ::env(METAL_EXCLUDED)] && [file exists $::env(METAL_EXCLUDED)]} {
+    set in [open $::env(METAL_EXCLUDED)]
+    set excluded [split [string trim [read $in]] \n]
+    close $in
+    foreach name $excluded {
+        if {[$block findInst $name] eq "NULL"} { error "left-out spare $name is not in $start" }
+    }
+    if {[llength $excluded]} { puts "spare cells left out after earlier attempts: $excluded" }
+}
+
+# a spare is free while its output is open, each input is on a tie net that stays on the change's
+# masks, and no earlier attempt left it out
 proc free_spare {inst} {
+    if {[$inst getName] in $::excluded} { return 0 }
     if {[[output_iterm $inst] getNet] ne "NULL"} { return 0 }
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -113,7 +133,9 @@ proc nearest_spare {kinds inst reach} {
 }
 
 # a spare joins the netlist: its inputs leave the tie nets and it loses dont_touch, as do those nets
+set taken {}
 proc take_spare {inst} {
+    lappend ::taken $inst
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -289,6 +311,60 @@ proc route_box {statements} {
         [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 }
 
+# markers that a router leaves, as {nets {x1 y1 x2 y2}} in microns, from its report
+proc route_markers {report} {
+    set markers {}
+    set nets {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            set nets [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+        } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend markers [list $nets [list $x1 $y1 $x2 $y2]]
+        } elseif {[regexp {^violation type} $line]} {
+            set nets {}
+        }
+    }
+    close $in
+    return $markers
+}
+
+# a marker left on a changed net is put down to the taken spare on that net nearest to it, whose pins
+# the router could not reach past the held wiring; those spares are left out and the change is
+# chosen again (exit code 3, eco/metal/attempts.sh)
+proc leave_out_spares {report} {
+    set markers [route_markers $report]
+    if {![llength $markers]} { error "no marker could be read from $report" }
+    set names {}
+    foreach marker $markers {
+        lassign $marker nets box
+        lassign $box x1 y1 x2 y2
+        set mx [expr {($x1 + $x2) / 2.0}]
+        set my [expr {($y1 + $y2) / 2.0}]
+        set best ""
+        set best_distance 1e9
+        foreach spare $::taken {
+            set on 0
+            foreach iterm [$spare getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getName] in $nets} { set on 1 }
+            }
+            if {!$on} continue
+            lassign [centre $spare] sx sy
+            set d [expr {abs($sx - $mx) + abs($sy - $my)}]
+            if {$d < $best_distance} { set best [$spare getName]; set best_distance $d }
+        }
+        if {$best eq ""} { error "a marker at $box on nets $nets touches no spare cell of the change, see $report" }
+        puts "marker at $box on nets $nets: [format %.1f $best_distance] um from $best"
+        if {$best ni $names} { lappend names $best }
+    }
+    set list [open $::env(METAL_EXCLUDED) a]
+    puts $list [join $names \n]
+    close $list
+    puts "left out for the next attempt: $names"
+    exit 3
+}
+
 proc reroute {changed} {
     set nets {}
     foreach net $changed {
@@ -308,7 +384,13 @@ proc reroute {changed} {
     set ::env(METAL_REPORTS) $::out/reports
     set ::env(METAL_LAYERS) $::route_layers
     set ::env(METAL_THREADS) $::metal_threads
-    exec openroad -no_init -exit eco/metal/route.tcl >@ stdout 2>@ stderr
+    file delete $::out/reports/metal_route_drc.rpt
+    if {[catch {exec openroad -no_init -exit eco/metal/route.tcl >@ stdout 2>@ stderr} message]} {
+        if {[file exists $::out/reports/metal_route_drc.rpt] && [regexp -line {^violation type} [read_file $::out/reports/metal_route_drc.rpt]]} {
+            leave_out_spares $::out/reports/metal_route_drc.rpt
+        }
+        error "routing the change failed: $message"
+    }
     set routes [def_routes $::out/metal_routed.def $names]
     foreach net $nets {
         set statements [dict get $routes [$net getName]]
@@ -337,12 +419,13 @@ for {set round 1} {$round <= 3} {incr round} {
         set diode ""
         set best 1e9
         foreach spare [dict get $spares diode] {
-            if {[[$spare findITerm A] getNet] ne "NULL"} continue
+            if {[[$spare findITerm A] getNet] ne "NULL" || [$spare getName] in $excluded} continue
             set d [distance $spare $sink]
             if {$d < $best} { set diode $spare; set best $d }
         }
         if {$diode eq ""} { error "no free spare diode for $name" }
         $diode setDoNotTouch 0
+        lappend taken $diode
         [$diode findITerm A] connect $net
         record antenna [$diode findITerm A] $net
         puts "antenna: [$diode getName] on $name, [format %.1f $best] um away"
@@ -367,7 +450,10 @@ dict for {name box} $route_boxes {
 }
 close $drc_report
 file delete $out/reports/metal_drc_net.rpt
-if {$drc_markers} { error "$drc_markers violations around the rerouted nets, see $out/reports/metal_drc.rpt" }
+if {$drc_markers} {
+    puts "$drc_markers violations around the rerouted nets, see $out/reports/metal_drc.rpt"
+    leave_out_spares $out/reports/metal_drc.rpt
+}
 puts "drc: no violation within 2 um of the [dict size $route_boxes] rerouted nets"
 puts "rerouted: [llength [lsort -unique $rerouted]] nets on [join $metal_layers {, }]: [lsort -unique $rerouted]"
 
