@@ -64,9 +64,10 @@ stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL carries the scan ports, with scan_out tied low, and test_mode only opens the clock gates and bypasses the reset synchronizers"
 
 # workload power at the typical corner, to come 15% below release 1.2's 62.77 mW (at most 53.35 mW);
-# recorded without a bound until a base meets it
+# bounded since run 17's sign-off power table, the first with the sized clock tree, summed to 52.34 mW
 [[goal]]
 figure = "power_mw"
+max = 53.35
 
 # hand-off views kept in the repository, against the ones built from this database
 [[rebuilt]]

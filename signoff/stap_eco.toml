@@ -80,9 +80,10 @@ figure = "period_ns"
 max = 7.042
 
 # workload power at the typical corner, to come 15% below release 1.2's 65.50 mW (at most 55.67 mW);
-# recorded without a bound until a base meets it
+# bounded since run 17's sign-off power table, the first with the sized clock tree, summed to 54.62 mW
 [[goal]]
 figure = "power_mw"
+max = 55.67
 
 # hand-off views kept in the repository, against the ones built from this database
 [[rebuilt]]
