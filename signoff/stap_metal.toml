@@ -13,6 +13,12 @@ start = "build/flow/6_final.odb"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
+# the kit's main deck only, as at a release: with the extra rules each sign-off's drc takes over an
+# hour on one core, and make signoff runs its three sign-offs one after another; the change redraws
+# a few nets on Metal1 to Metal3 of the base, whose own sign-off runs the extra rules
+[decks]
+extra_rules = false
+
 # clk at the base's period, from which func.sdc derives the port budgets
 [[mode]]
 name = "func"
