@@ -26,7 +26,11 @@ Views
 ``make views-eco`` the revision's to ``build/eco/round2/views``, each from its
 final database. The LEF abstract and the three Liberty models of each revision
 are kept in the repository under ``views/base`` and ``views/eco``, and the
-sign-off checks that they equal the ones built from the databases.
+sign-off checks that they equal the ones built from the databases. Release
+1.2's views are those at commit 4142f55. From the commit after run 18 the
+repository holds run 18's views, built from the sized clock tree (runs, run
+18); they are not a release until release 1.3 is declared, and their pins
+and outline equal release 1.2's, so the LEF abstract is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +162,39 @@ The base's workload power by group (``make power-breakdown``,
      - 649
      - 0.43
 
-The SRAM selects follow each access, so the macros' share is small. The
-next release's clock tree, sized to its loads, lowered the base's workload
-power to 52.34 mW (43.6 mA) in run 17, which is not a release; a chip top
-should budget release 1.2's figures until one is declared.
+The SRAM selects follow each access, so the macros' share is small.
+
+The clock tree sized to its loads, whose views the repository now holds,
+lowered the workload power in run 18, which is not a release (its sign-off
+failed only the comparison with release 1.2's views, ``runs/18-*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, 136 MHz
+     - revision, 142 MHz
+   * - workload power
+     - 52.68 mW
+     - 54.98 mW
+   * - supply current at 1.2 V
+     - 43.9 mA
+     - 45.8 mA
+   * - clock network
+     - 12.63 mW
+     - 13.19 mW
+   * - idle standard-cell power
+     - 1.204 mW, 1.8% of full load
+     - 1.204 mW, 1.8% of full load
+   * - clock insertion, slow / typical / fast corner
+     - 2.459 / 1.620 / 1.130 ns
+     - 2.459 / 1.620 / 1.131 ns
+   * - mean arrival at the clk port registers, slow corner
+     - 2.128 ns
+     - 2.130 ns
+
+A chip top should budget release 1.2's figures until release 1.3 is
+declared, and the insertion of the views that it takes.
 
 Clocks and timing
 -----------------

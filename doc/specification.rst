@@ -575,7 +575,8 @@ Run 17 is the first tree with cells sized to their loads, and its latest
 sink (``qrd.train_half_reg``, behind the array gate, a leaf gate and a
 relay) spends more than its level's budget between the root gate and the
 leaf gate, because that run's sizing measured inner buffers without their
-wires (runs, run 17):
+wires (runs, run 17). Run 18 sizes in rounds on fresh estimates, and the
+same sink is within every level's budget (runs, run 18):
 
 .. list-table::
    :header-rows: 1
@@ -585,41 +586,49 @@ wires (runs, run 17):
      - run 13, slow corner (ns)
      - run 16, slow corner (ns)
      - run 17, slow corner (ns)
+     - run 18, slow corner (ns)
    * - input buffer and root gate
      - 0.40
      - 0.377
      - 0.379
      - 0.339
+     - 0.377
    * - from the root gate to the leaf gate or tap tree
      - 1.10
      - 1.137
      - 1.110
      - 1.441
+     - 1.209
    * - local levels, from the leaf gate or tap tree to the register
      - 1.45
      - 0.945
      - 0.900
      - 1.132
+     - 0.873
    * - total
      - 2.95
      - 2.458
      - 2.390
      - 2.911
+     - 2.459
    * - margin to the specification's 3.0 ns
      - 0.05
      - 0.542
      - 0.610
      - 0.089
+     - 0.541
 
-At the typical and fast corners the same sink is reached at 1.886 ns and
-1.283 ns in run 17, and both modes give the same figures, since the shift
-mode only opens the gates. The port registers hang on branches of their own
+In run 18 the same sink is reached at 1.620 ns at the typical corner, and
+the latest sink at the fast corner is a chirp buffer register at 1.130 ns
+(1.886 ns and 1.283 ns at that sink in run 17). Both modes give the same
+figures, since the shift mode only opens the gates. The port registers hang on branches of their own
 behind delay chains that hold them within 0.5 ns of their mean, so on their
 paths the insertion check counts up to 1.88 ns before the first gate; those
 paths end well before the latest sink. The chip top must budget the block at
 the insertion of the release that it takes (2.87 ns for release 1.0, 2.46 ns
 for release 1.1 from run 13's databases, 2.39 ns for release 1.2 from run
-16's), and any change to the tree is held to the 2.95 ns total.
+16's, 2.46 ns for run 18's sized tree), and any change to the tree is held
+to the 2.95 ns total.
 
 The trunk has nine sg13g2_buf_16 stages about 230 um apart, and its taps and
 macro branches keep sg13g2_buf_16 for their channel wires. Every other clock
@@ -661,29 +670,41 @@ and the workload's activity (``make power-breakdown`` on each run's sign-off):
      - run 16 (mW)
      - run 17 buffers
      - run 17 (mW)
+     - run 18 buffers
+     - run 18 (mW)
    * - input buffer, port branches and delay chain
      - 15
      - 0.231
      - 16
      - 0.170
+     - 16
+     - 0.191
    * - trunk, taps, macro branches and gate drivers
      - 22
      - 0.753
      - 22
      - 0.775
+     - 22
+     - 0.771
    * - local levels below the taps and gates
      - 2,656
      - 21.251
      - 2,639
      - 10.933
+     - 2,623
+     - 11.287
    * - clock gates
      - 168
      - 0.333
      - 168
      - 0.313
+     - 168
+     - 0.315
    * - dummy loads (inverters)
      - 481
      - 0.095
+     - 469
+     - 0.067
      - 469
      - 0.067
    * - clock network
@@ -691,6 +712,8 @@ and the workload's activity (``make power-breakdown`` on each run's sign-off):
      - 22.663
      -
      - 12.258
+     -
+     - 12.631
 
 Over the whole tree of run 17, 2,073 sg13g2_buf_4 take 6.46 mW, 534
 sg13g2_buf_8 take 4.02 mW and 58 sg13g2_buf_16 take 1.35 mW. Of the last,
@@ -699,8 +722,15 @@ repair added 16 relays for clock pins whose extracted edge exceeded 0.165 ns
 at the slow corner, against none in run 16. Run 17 sized its tree in one
 pass from the leaves up, in which a buffer whose loads had already been
 replaced was measured without its wires, so some leaves and inner buffers
-stayed smaller than their loads need; the figures above are that tree's,
-and the stepped rounds described above replaced the pass after it.
+stayed smaller than their loads need, and the stepped rounds described
+above replaced the pass after it. In run 18 the rounds stepped up 107
+buffers and then 34, and 46 stayed over the 0.14 ns target at
+sg13g2_buf_16 on long wires; the whole tree has 2,026 sg13g2_buf_4
+(5.65 mW), 504 sg13g2_buf_8 (3.79 mW), 119 sg13g2_buf_16 (2.76 mW) and 12
+sg13g2_buf_2 (0.05 mW), with the same 30 sg13g2_buf_16 among the dummy
+loads as in run 17. The routing repair stepped up 25 clock buffers and
+relayed no clock pin. Sized this way, the clock network takes 0.37 mW more
+than run 17's, and the latest arrival is 0.45 ns earlier.
 
 cfg_clk runs at 50 MHz, asynchronous to clk. Only the held request copy and
 the held read data cross, as qualified data behind two-flop synchronizers on

@@ -193,3 +193,13 @@ figures that the sign-off's record check compares, written by
      - 0 (drc 3 of 3, base)
      - 1.30
      - 50.08% (base)
+   * - :doc:`18-sized-tree-signoff`
+     - c058910 (make signoff, empty build folder); metal-only change with 9046039 and fc4f66e
+     - make signoff from an empty build folder with the clock tree sized in rounds: base, two ECO rounds, views, GDS; both revisions pass every sign-off check but rebuilt (release 1.2's views), own checks and budget pass; metal-only change signed off after a retry without an unreachable spare; workload power 52.68 / 54.98 mW against 62.77 / 65.50 mW
+     - +0.137 / 0.0 (base)
+     - +0.106 / 0.0 (round 2)
+     - +0.049 (base), +0.047 (round 2)
+     - 0
+     - 0 (drc 3 of 3 on base, revision and metal-only change)
+     - 1.30
+     - 50.05% (base), 50.05% (round 2)

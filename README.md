@@ -71,26 +71,45 @@ Release 1.2's clock tree used sg13g2_buf_16 for every buffer and spent
 22.66 mW of the base's 62.77 mW. From commit b9b89fa the tree builder gets
 its tree and leaf cells by name, levels that only pass the clock on are
 merged into the buffer above, and every clock buffer outside the trunk and
-taps is sized to its load (specification, Clocks, gating and reset;
-`make power-breakdown` sums the sign-off's power table by group, tree stage,
-drive and unit). Run 17 (`runs/17-clock-tree-power.rst`), one `make signoff`
-on a fresh clone of commit b9b89fa with an empty build folder, gave a base
-whose sign-off power table sums to 52.34 mW, 16.6% below release 1.2 and
-under the job's 53.35 mW, with the clock network at 12.26 mW, idle power
-1.7% of full load, no overflow, and every own check passing; its ECO rounds
-met 7.042 ns in the flow's timing within the change budget, and the
-revision's power table sums to 54.62 mW (65.50 mW in release 1.2, 55.67 mW
-aimed at). Its base is
-not signed off: the clocks check failed on one port register
-(`register_open_reg`, 0.516 ns from the mean against 0.5 ns), the insertion
-came to 2.911 ns (limit 3.0 ns, budget 2.95 ns), and the committed timing
-models are release 1.2's, so rebuilt failed as expected. Both misses come
-from a fault of that run's sizing, which timed buffers whose loads it had
-just resized without their wires; commit 2f4c3d9 sizes in rounds on fresh
-estimates and steps up slow clock buffers after routing, which has been
-tried at the tree stage only (latest arrival 3.192 to 2.908 ns there). The
-metal-only change failed on run 17's base with two shorts against a held
-clock wire. Release 1.3 is not declared; the tables below are release 1.2's.
+taps is sized to its load, in rounds on fresh estimates from commit 2f4c3d9
+(specification, Clocks, gating and reset; `make power-breakdown` sums the
+sign-off's power table by group, tree stage, drive and unit).
+
+Run 18 (`runs/18-sized-tree-signoff.rst`), one `make signoff
+SIGNOFF_JOBS=8` on a fresh clone of commit c058910 with an empty build
+folder, is the first full run of that tree. Both revisions passed every
+sign-off check but rebuilt, which compared the committed views of release
+1.2 and was bound to fail; the views of run 18 are committed in `views/`
+from the commit after it, and `signoff run --only rebuilt` on run 18's build
+folder with them passed 4 of 4 on both. Every own check and the change
+budget passed. The metal-only change is signed off on run 18's base with
+the scripts of commit 9046039 (below). Release 1.3 is not declared: it
+needs one `make signoff` from a clean checkout that holds these views and
+records, and `signoff run --release` on both revisions. Figures of run 18:
+
+| target | specification or job | base, 136 MHz | revision, 142 MHz |
+|---|---|---|---|
+| workload power, typical corner | at most 53.35 / 55.67 mW (15% below release 1.2's 62.77 / 65.50 mW) | 52.68 mW (-16.1%), 43.9 mA | 54.98 mW (-16.1%), 45.8 mA |
+| clock network power | reported | 12.63 mW (22.66 in release 1.2) | 13.19 mW |
+| idle power | at most 15% of full load | 1.204 mW, 1.8% of 68.41 mW | 1.204 mW, 1.8% of 68.42 mW |
+| setup, slow corner, routed | WNS >= 0 | +0.137 ns at 7.353 ns | +0.106 ns at 7.042 ns; -0.174 ns on 26 endpoints of the base before the rounds (flow timing) |
+| hold, every corner and mode | WNS >= 0 | +0.049 ns | +0.047 ns |
+| clock insertion delay | at most 3.0 ns (budget 2.95 ns) | 2.459 ns, slow corner | 2.459 ns |
+| port register skew | within 0.5 ns of the mean | 0.290 ns | 0.289 ns |
+| clock-pin slew, typical corner | at most 150 ps | 104.5 ps | 116.9 ps |
+| change budget | 5% of instances, 2% of cell area | | 67 of 75,147 (0.09%), +328.4 um2 (0.03%) |
+| pins | equal to release 1.1's | equal | equal |
+| utilization | 53% | 50.05% | 50.05% |
+| DRC, LVS | clean | drc 3 of 3 in 4,460 s, lvs 11 of 11 | drc 3 of 3 in 3,743 s, lvs 11 of 11 |
+| sign-off | SIGNOFF PASS | 29 passed, failed rebuilt (release 1.2's views) | 30 passed, failed rebuilt (release 1.2's views) |
+
+The metal-only change on run 18's base (commit 9046039's retry, main deck
+per commit fc4f66e) ended in `SIGNOFF PASS stap_metal: 30 passed` (frozen 14
+of 14, drc 3 of 3, lvs 11 of 11; `runs/18-signoff-metal.txt`), and
+`runs/signoff.csv` holds the rows of run 18's three recorded sign-offs.
+
+The tables below are release 1.2's, at commit 4142f55, whose views differ
+from the ones now in `views/`.
 
 ### 136 MHz base
 
@@ -184,28 +203,41 @@ sessions (`clear_gcell_rows`), the metal-only change (`eco/metal`,
 
 Open, and weaknesses:
 
-- Release 1.3's base (the sized clock tree) is not signed off. Run 17's
-  base missed the port register skew by 16 ps and gave 2.911 ns of
-  insertion, both from its sizing fault; the corrected sizing (commit
-  2f4c3d9) has not been through a full run, so its power at sign-off, its
-  insertion and its skew are not known. The views in `views/` are release
-  1.2's, and `runs/signoff.csv` holds release 1.2's rows, so the rebuilt and
-  record checks fail on a base with the new tree until the next
-  `make signoff` records it and its views are committed.
-- The metal-only change failed on run 17's base: it split another net than
-  on release 1.2's base, and its routing on Metal1 to Metal3 left two
-  shorts against the held clock wire `clknet_2_1_0__108662_` on Metal2. The
-  scratch session's router does not see the held wiring.
-- `make signoff` now runs its three sign-offs one after another, so that
-  only one writes `runs/signoff.csv` at a time, and builds the ECO rounds
-  and the metal-only change while the base is signed off; it samples memory
-  every 20 s and prints the peak. Run 17 is the first to run it
-  (`SIGNOFF_JOBS=8`): memory peaked at 27.4 GB of 47 GB with no swap used,
-  up to the revision's drc, which had not ended when the run was stopped,
-  so the whole target has not been seen to end.
+- Release 1.3 is not declared. Run 18's base and revision passed every
+  sign-off check but rebuilt, against release 1.2's views; its views and
+  `runs/signoff.csv` rows are committed after it, and a `make signoff` from
+  a clean checkout that holds them, with `signoff run --release` on both,
+  has not been run. Until then the release is release 1.2 (commit 4142f55),
+  whose views differ from the ones in `views/` now.
+- The metal-only change of commit c058910 failed on run 17's and run 18's
+  bases with two shorts where the spare inverter `spare_05_inv_1` has its
+  output pin under a held clock wire on Metal2, so run 18's `make signoff`
+  did not sign it off. From commit 9046039 a routing marker on a changed net
+  leaves out the nearest spare cell of the change on that net, and the change
+  is chosen again (`eco/metal/attempts.sh`, up to four attempts); on run 18's
+  base the second attempt routed clean. That change was made by the same
+  command as `make metal`'s rule on run 18's build folder, outside make, and
+  signed off there (run 18's record).
+- The metal-only change is signed off on the kit's main deck only
+  (`[decks] extra_rules = false` in `signoff/stap_metal.toml`, as at a
+  release), to keep `make signoff` with its three sign-offs one after
+  another within about five hours; the base's sign-off runs the extra rules
+  on the layout that the change starts from.
+- `make signoff` runs its three sign-offs one after another, so that only
+  one writes `runs/signoff.csv` at a time, and builds the ECO rounds and the
+  metal-only change while the base is signed off; it samples memory every
+  20 s and prints the peak. Run 18 ran it to its end in 4 h 2 min
+  (`SIGNOFF_JOBS=8`, without the metal sign-off, whose change failed): it
+  printed a peak of 38.4 GB of 47 GB with no swap, which includes a trial
+  sign-off of the metal-only change run beside it from 22:15 UTC; before
+  that its own peak was 30.2 GB, with the base's sign-off, ECO round 1, the
+  metal-only change and the own checks side by side.
 - The tree builder's dummy loads include 30 sg13g2_buf_16, and 46 clock
   buffers stay over the 0.14 ns sizing target as sg13g2_buf_16 at the tree
-  stage (long wires); the routing repair relays the clock pins behind them.
+  stage (long wires); in run 18 the routing repair stepped up 25 clock
+  buffers and relayed no clock pin. The middle level of the insertion
+  (root gate to leaf gate) takes 1.209 ns against its 1.10 ns share of the
+  budget, within the 2.95 ns total.
 - Register power (22.9 mW) was left as it is: of the registers clocked in
   nearly every cycle whose data rarely changes, almost all have no enable in
   the RTL, and a smaller clock-gate group gains about 0.08 mW (run 17's
@@ -215,9 +247,10 @@ Open, and weaknesses:
   late fix that needs a free-running register cannot be made in the metal
   layers alone.
 - The metal-only change finds its long net by a rule that found 2 usable
-  nets of 120 on run 15's base; the global router of its scratch session
-  does not see the held wiring, and its DEF reader covers only what OpenROAD
-  writes (`eco/metal`).
+  nets of 120 on run 15's base; the router of its scratch session can leave
+  markers where a spare cell's pin lies under held wiring, which the retry
+  above steps round by taking other spares, and its DEF reader covers only
+  what OpenROAD writes (`eco/metal`).
 - Release 1.1's ECO rounds and views were not rebuilt from an empty build
   folder. Its base was: `make gds` from an empty folder at commit d2906a0
   gave the same database as the released one at every stage, compared as
