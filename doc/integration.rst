@@ -7,10 +7,12 @@ which timing ECO rounds make from the base's routed database without a change
 of function and which is signed off too. Both have the same outline, pins,
 macros, power grid, clock gates and clock tree structure, so the chip top
 places either one in the same slot. The databases described here are
-release 1.2's (commit 4142f55): run 16's, built by one ``make signoff`` from
+release 1.3's (commit bb99fc4): run 19's, built by one ``make signoff`` from
 an empty build folder and released with ``signoff run --release`` on both
-revisions. Release 1.2 rebuilds the base on the same RTL and outline for late
-changes: its pins come from a fixed plan and equal release 1.1's (commit
+revisions, and byte-equal to run 18's. Release 1.3 keeps release 1.2's RTL,
+outline, pins and spare cells and sizes the clock tree's buffers to their
+loads, which lowers the workload power by 16%. Release 1.2 (commit 4142f55,
+run 16) rebuilt the base on the same RTL and outline for late changes: its pins come from a fixed plan and equal release 1.1's (commit
 3e0aed2, run 14), it holds spare cells for changes in the metal layers only,
 and later routing sessions no longer redraw the SRAM nets. Release 1.0 (run
 12) holds the databases of the RTL before the registered root-gate enables,
@@ -27,10 +29,10 @@ Views
 final database. The LEF abstract and the three Liberty models of each revision
 are kept in the repository under ``views/base`` and ``views/eco``, and the
 sign-off checks that they equal the ones built from the databases. Release
-1.2's views are those at commit 4142f55. From the commit after run 18 the
-repository holds run 18's views, built from the sized clock tree (runs, run
-18); they are not a release until release 1.3 is declared, and their pins
-and outline equal release 1.2's, so the LEF abstract is unchanged.
+1.3's views are those at commit bb99fc4: run 18's, which run 19 built again
+byte-equal from an empty build folder (runs, run 19). Release 1.2's views are
+those at commit 4142f55; the two releases' pins and outline are equal, so
+the LEF abstract is unchanged, and their timing models differ.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +82,9 @@ the netlist, so 18 of the pins and buses in the table below sit at other
 positions along their edge than in release 1.0. From run 15 the pin placer
 decides no position: the floorplan creates every signal pin from a plan
 written from release 1.1's abstract (``constraints/pins.tsv``), so the pins
-equal release 1.1's and stay there through later netlist changes. Release
-1.2's abstracts of both revisions (run 16) are byte-equal to release 1.1's,
+equal release 1.1's and stay there through later netlist changes. The
+abstracts of both revisions of releases 1.2 and 1.3 (runs 16 and 19) are
+byte-equal to release 1.1's,
 so its pins equal release 1.1's, and ``make check-pins`` compares a built
 abstract's pin shapes with release 1.1's. The table is from
 ``views/base/stap_top.lef``.
@@ -101,8 +104,9 @@ above the die's south edge and every 150 um from there. The block's static
 IR drop is measured with the supply fed only where those straps cross the
 TopMetal1 pins of their net (``signoff/stap.sources.toml``, written by
 ``make ir-sources`` from a database of the frozen outline). Fed so, the
-block's static drop in run 16 was 0.19% on VDD (2.23 mV) and 0.08% on VSS
-(0.92 mV) for the base, and 0.19% on VDD (2.33 mV) for the revision. A chip top
+block's static drop in run 19 (release 1.3) was 0.13% on VDD (1.52 mV) and
+0.08% on VSS (0.92 mV) for the base, and 0.13% on VDD (1.58 mV) and 0.08% on
+VSS (0.96 mV) for the revision (0.19% on VDD in release 1.2, run 16). A chip top
 with another strap pitch must measure the block again. The block's drop adds
 to the chip top's own.
 
@@ -116,57 +120,8 @@ Power is the sign-off's figure at the typical corner (1.2 V, 25 C) with the
 activity of the testbench's sustained workload, one chirp of 512 bins every
 4,096 cycles. Idle power is the own check's standard-cell power with the
 clock running and no chirp, against its own full-load window, which is
-busier than the workload. For release 1.2 (run 16):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - base, 136 MHz
-     - revision, 142 MHz
-   * - workload power
-     - 62.77 mW
-     - 65.50 mW
-   * - supply current at 1.2 V
-     - 52.3 mA
-     - 54.6 mA
-   * - idle standard-cell power
-     - 1.465 mW, 1.8% of full load
-     - 1.464 mW, 1.8% of full load
-
-The base's workload power by group (``make power-breakdown``,
-``runs/17-power-breakdown-release-1.2-base.txt``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - instances
-     - power (mW)
-   * - registers
-     - 9,881
-     - 22.96
-   * - clock buffers
-     - 2,693
-     - 22.24
-   * - combinational cells
-     - 48,809
-     - 8.74
-   * - data buffers
-     - 10,823
-     - 6.76
-   * - SRAM macros
-     - 10
-     - 1.64
-   * - clock gates and dummy loads
-     - 649
-     - 0.43
-
-The SRAM selects follow each access, so the macros' share is small.
-
-The clock tree sized to its loads, whose views the repository now holds,
-lowered the workload power in run 18, which is not a release (its sign-off
-failed only the comparison with release 1.2's views, ``runs/18-*``):
+busier than the workload. For release 1.3 (run 19, whose figures equal run
+18's):
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +148,41 @@ failed only the comparison with release 1.2's views, ``runs/18-*``):
      - 2.128 ns
      - 2.130 ns
 
-A chip top should budget release 1.2's figures until release 1.3 is
-declared, and the insertion of the views that it takes.
+The base's workload power by group (``make power-breakdown``,
+``runs/18-power-breakdown-base.txt``, which run 19's table equals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - power (mW)
+   * - registers
+     - 9,881
+     - 22.87
+   * - clock buffers
+     - 2,661
+     - 12.25
+   * - combinational cells
+     - 48,809
+     - 8.73
+   * - data buffers
+     - 11,109
+     - 6.81
+   * - SRAM macros
+     - 10
+     - 1.64
+   * - clock gates and clock inverters
+     - 637
+     - 0.38
+
+The SRAM selects follow each access, so the macros' share is small.
+
+Release 1.2 (run 16) drew 62.77 mW (52.3 mA) on the base and 65.50 mW
+(54.6 mA) on the revision, with 22.24 mW in 2,693 clock buffers
+(``runs/17-power-breakdown-release-1.2-base.txt``) and idle power of 1.465 mW,
+1.8% of full load. A chip top budgets the figures and the insertion of the
+release whose views it takes.
 
 Clocks and timing
 -----------------
@@ -211,21 +199,22 @@ at most 3.0 ns at every corner and mode:
      - earliest (ns)
      - clk port registers, mean (ns)
    * - slow
-     - 2.390
-     - 0.940
-     - 2.029
+     - 2.459
+     - 0.911
+     - 2.128
    * - typical
-     - 1.607
-     - 0.633
-     - 1.316
+     - 1.620
+     - 0.612
+     - 1.345
    * - fast
-     - 1.149
-     - 0.462
-     - 0.903
+     - 1.130
+     - 0.439
+     - 0.895
 
-The figures are run 16's base's, from ``make check-insertion`` (latest and
-earliest, without derates) and from the sign-off's port skew check (mean),
-and are the same in the func and shift modes.
+The figures are run 19's base's (release 1.3), from ``make check-insertion``
+(latest and earliest, without derates) and from the sign-off's port skew
+check (mean), and are the same in the func and shift modes. Release 1.2's
+(run 16) were 2.390, 1.607 and 1.149 ns at the latest pin.
 
 The macro clock pins are tapped about 0.8 ns ahead of the registers around
 them, so the chip top must not balance to the macro pins. The timing models
@@ -265,18 +254,20 @@ SRAM pin without access point, so release 1.1's SRAM nets' wiring differs
 from its base's. From release 1.2 (runs 15 and 16) the router's gcell rows are kept clear of the
 SRAM pins, and a round redraws only the nets whose pins it changed.
 
-Two rounds on run 16's base resized 57 cells and added 30 instances
-(5 buffers on one net, 1 hold buffer and 24 antenna diodes), which is 87 of 74,862 instances
-and 459.0 um2 of cell area. Round 2 is signed off (run 16, ``SIGNOFF PASS
-stap_eco: 31 passed``): setup at 7.042 ns went from -0.132 ns (flow timing)
-on the base to +0.122 ns, hold at the fast corner is +0.031 ns, and the
-sign-off found the views in ``views/eco`` equal to the ones built from round
-2's database.
+Two rounds on run 19's base (release 1.3) resized 58 cells and added 9
+instances (3 hold delay cells and 6 antenna diodes), which is 67 of 75,147
+instances and 328.4 um2 of cell area. Round 2 is signed off (run 19,
+``SIGNOFF PASS stap_eco: 31 passed``, and 32 passed with ``--release``):
+setup at 7.042 ns went from -0.174 ns on 26 endpoints (flow timing) on the
+base to +0.106 ns, hold at the fast corner is +0.047 ns, and the sign-off
+found the views in ``views/eco`` equal to the ones built from round 2's
+database. In release 1.2 (run 16) two rounds touched 87 instances and took
+setup from -0.132 ns to +0.122 ns.
 
 The clock insertion of round 2 (``make check-insertion`` on its database,
-run 16) is 2.390 ns at most at the slow corner, 1.606 ns at the typical and
-1.149 ns at the fast corner, in both modes, within 0.001 ns of the base's,
-and its clk port registers' mean arrival is 2.030 ns at the slow corner
+run 19) is 2.459 ns at most at the slow corner, 1.620 ns at the typical and
+1.131 ns at the fast corner, in both modes, within 0.001 ns of the base's,
+and its clk port registers' mean arrival is 2.130 ns at the slow corner
 (sign-off, port skew). The outline, pins and power grid are the base's, so
 the pin table, the supply pins and the strap plan above hold for the
 revision, and the chip top times

@@ -575,8 +575,10 @@ Run 17 is the first tree with cells sized to their loads, and its latest
 sink (``qrd.train_half_reg``, behind the array gate, a leaf gate and a
 relay) spends more than its level's budget between the root gate and the
 leaf gate, because that run's sizing measured inner buffers without their
-wires (runs, run 17). Run 18 sizes in rounds on fresh estimates, and the
-same sink is within every level's budget (runs, run 18):
+wires (runs, run 17). Run 18 sizes in rounds on fresh estimates: the same
+sink is within the total budget and within the first and last levels'
+shares, and its middle level takes 1.209 ns against its 1.10 ns share
+(runs, run 18). Run 19, release 1.3, gives run 18's figures:
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +620,7 @@ same sink is within every level's budget (runs, run 18):
      - 0.089
      - 0.541
 
-In run 18 the same sink is reached at 1.620 ns at the typical corner, and
+In runs 18 and 19 the same sink is reached at 1.620 ns at the typical corner, and
 the latest sink at the fast corner is a chirp buffer register at 1.130 ns
 (1.886 ns and 1.283 ns at that sink in run 17). Both modes give the same
 figures, since the shift mode only opens the gates. The port registers hang on branches of their own
@@ -627,7 +629,7 @@ paths the insertion check counts up to 1.88 ns before the first gate; those
 paths end well before the latest sink. The chip top must budget the block at
 the insertion of the release that it takes (2.87 ns for release 1.0, 2.46 ns
 for release 1.1 from run 13's databases, 2.39 ns for release 1.2 from run
-16's, 2.46 ns for run 18's sized tree), and any change to the tree is held
+16's, 2.46 ns for release 1.3 from run 19's, equal to run 18's), and any change to the tree is held
 to the 2.95 ns total.
 
 The trunk has nine sg13g2_buf_16 stages about 230 um apart, and its taps and

@@ -203,3 +203,13 @@ figures that the sign-off's record check compares, written by
      - 0 (drc 3 of 3 on base, revision and metal-only change)
      - 1.30
      - 50.05% (base), 50.05% (round 2)
+   * - :doc:`19-release-1.3`
+     - bb99fc4 (make signoff, empty build folder, and release runs)
+     - make signoff from an empty build folder with run 18's views committed: base, two ECO rounds, views, metal-only change, GDS, every database byte-equal to run 18's; SIGNOFF PASS for the base, the revision and the metal-only change, own checks and budget pass, power goals met (52.68 / 54.98 mW); release runs pass on both; release 1.3
+     - +0.137 / 0.0 (base)
+     - +0.106 / 0.0 (round 2)
+     - +0.049 (base), +0.047 (round 2)
+     - 0
+     - 0 (drc 3 of 3 on base, revision and metal-only change)
+     - 1.30
+     - 50.05% (base), 50.05% (round 2)

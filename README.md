@@ -10,42 +10,45 @@ of its space-time snapshot. It is one flat block, `stap_top`, in IHP SG13G2
 with ten SRAM macros, to be signed off at 136 MHz and raised to 142 MHz by
 timing ECO rounds.
 
-![routed block](runs/routed.png)
+![routed block](runs/18-routed.png)
 
 ## Status
 
-**Release 1.2 is commit 4142f55.** It rebuilds the base on the frozen RTL
-and outline for late changes: signal pins from a fixed plan that equals
-release 1.1's (`constraints/pins.tsv`, `make check-pins`), 735 spare cells
-in 49 clusters (specification, Spare cells), gcell rows kept clear of the
-SRAM pins so that the closing stage and the ECO rounds redraw only the nets
-whose pins they changed, and a scripted metal-only change on spare cells
-(`make metal`, `signoff/stap_metal.toml`). Run 16
-(`runs/16-release-1.2.rst`) built everything from the committed files: one
-`make signoff` on a fresh clone of commit a87d292 with an empty build
-folder, on a machine that held no earlier build, ended in `SIGNOFF PASS
-stap: 30 passed` and `SIGNOFF PASS stap_eco: 31 passed`, with every own
-check and the change budget passing and the views of both revisions
-byte-equal to the committed ones. `signoff run --release` on a fresh clone
-of commit 4142f55 over the same build folder ended in `SIGNOFF PASS stap:
-31 passed` and `SIGNOFF PASS stap_eco: 32 passed`, record and lock
-included. The figures below are run 16's.
+**Release 1.3 is commit bb99fc4.** It keeps release 1.2's frozen RTL,
+outline, pins and spare cells and sizes the clock tree to its loads: the tree
+builder gets its tree and leaf cells by name, levels that only pass the clock
+on are merged into the buffer above, and every clock buffer outside the
+trunk and taps is sized to its load in rounds on fresh estimates
+(specification, Clocks, gating and reset). The base's workload power falls
+from release 1.2's 62.77 mW to 52.68 mW (-16.1%), the clock network's from
+22.66 mW to 12.63 mW, and the revision's from 65.50 mW to 54.98 mW; `make
+power-breakdown` sums the sign-off's power table by group, tree stage,
+drive and unit. Run 19 (`runs/19-release-1.3.rst`) built everything from the
+committed files: one `make signoff SIGNOFF_JOBS=8` on a fresh clone of
+commit bb99fc4 with an empty build folder ended in `SIGNOFF PASS stap: 30
+passed`, `SIGNOFF PASS stap_eco: 31 passed` and `SIGNOFF PASS stap_metal:
+30 passed`, with every own check and the change budget passing, the views of
+both revisions byte-equal to the committed ones (run 18's) and
+`runs/signoff.csv` unchanged. `signoff run --release` on a second fresh
+clone of the same commit over the same build folder ended in `SIGNOFF PASS
+stap: 31 passed` and `SIGNOFF PASS stap_eco: 32 passed`, record and lock
+included. The final databases of run 19 (base, both rounds and the metal-only change)
+are byte-equal to run 18's (`runs/18-sized-tree-signoff.rst`), so the
+figures below are run 19's and run 18's alike, and the layout picture above
+is run 18's.
 
 The metal-only change is a proof of the procedure, not a revision for
-hand-off. In run 16's `make signoff` its sign-off failed only on the record
-check, because `runs/signoff.csv` had no row for it and the Makefile ran it
-without `--record`; with the Makefile corrected, `signoff run
-signoff/stap_metal.toml --record` on the same build folder ended in
-`SIGNOFF PASS stap_metal: 30 passed` (frozen 14 of 14,
-`runs/16-signoff-metal.txt`). Its rows in `runs/signoff.csv` were added
-after the release commit, so at commit 4142f55 that sign-off still fails
-its record check.
+hand-off. From commit 9046039 a routing marker on a changed net leaves out
+the nearest spare cell of the change on that net and the change is chosen
+again (`eco/metal/attempts.sh`, up to four attempts); in run 19 the second
+attempt routed clean inside `make signoff`.
 
-**Release 1.1 is commit 3e0aed2** (run 14), with the pins placed by the pin
-placer and every SRAM net redrawn in each routing session; release 1.0
-(commit 73a5b58, run 12) holds the RTL before the registered root-gate
-enables, with the same outline and pin edges and other pin positions along
-them. Their records stay as they were written.
+**Release 1.2 is commit 4142f55** (run 16, `runs/16-release-1.2.rst`), with
+2,643 of its 2,693 clock buffers sg13g2_buf_16; **release 1.1 is commit 3e0aed2** (run
+14), with the pins placed by the pin placer and every SRAM net redrawn in
+each routing session; release 1.0 (commit 73a5b58, run 12) holds the RTL
+before the registered root-gate enables, with the same outline and pin edges
+and other pin positions along them. Their records stay as they were written.
 
 The RTL is complete at full size and frozen at commit 7809d0a, with the
 outline fixed at RTL freeze (core 2,602.08 x 1,735.02 um, die 2,642.40 x
@@ -55,68 +58,22 @@ run 05's sign-off were made at commit 4b126ca, and each root clock gate's
 enable became a register beside its gate at commit 7f43d9d (called for by
 run 04's worst path, which ended on the chirp gate's enable pin).
 
-**The 136 MHz base is signed off** at 7.353 ns with +0.179 ns of setup
-slack (run 16). Its closing stage on the routed database (`flow/close.tcl`)
-found no failing endpoint at 7.353 ns in run 16 and sized or added 8
+**The 136 MHz base is signed off** at 7.353 ns with +0.137 ns of setup
+slack (run 19). Its closing stage on the routed database (`flow/close.tcl`)
+found no failing endpoint at 7.353 ns in runs 18 and 19 and changed 15
 instances for an overloaded SRAM output, slew and hold; in release 1.1 it
 took the base from -0.018 ns to met (runs 11 and 13). **The 142 MHz revision is
 signed off**: two timing ECO rounds (`make eco`) take setup at 7.042 ns from
--0.132 ns on 29 endpoints of the base (flow timing) to +0.122 ns (sign-off, hold +0.031 ns), with
-0.12% of the instances touched and 0.03% of cell area added, netlist, clock
+-0.174 ns on 26 endpoints of the base (flow timing) to +0.106 ns (sign-off, hold +0.047 ns), with
+0.09% of the instances touched and 0.03% of cell area added, netlist, clock
 tree, ports, pins and outline unchanged from the base.
-
-### Toward release 1.3: workload power
-
-Release 1.2's clock tree used sg13g2_buf_16 for every buffer and spent
-22.66 mW of the base's 62.77 mW. From commit b9b89fa the tree builder gets
-its tree and leaf cells by name, levels that only pass the clock on are
-merged into the buffer above, and every clock buffer outside the trunk and
-taps is sized to its load, in rounds on fresh estimates from commit 2f4c3d9
-(specification, Clocks, gating and reset; `make power-breakdown` sums the
-sign-off's power table by group, tree stage, drive and unit).
-
-Run 18 (`runs/18-sized-tree-signoff.rst`), one `make signoff
-SIGNOFF_JOBS=8` on a fresh clone of commit c058910 with an empty build
-folder, is the first full run of that tree. Both revisions passed every
-sign-off check but rebuilt, which compared the committed views of release
-1.2 and was bound to fail; the views of run 18 are committed in `views/`
-from the commit after it, and `signoff run --only rebuilt` on run 18's build
-folder with them passed 4 of 4 on both. Every own check and the change
-budget passed. The metal-only change is signed off on run 18's base with
-the scripts of commit 9046039 (below). Release 1.3 is not declared: it
-needs one `make signoff` from a clean checkout that holds these views and
-records, and `signoff run --release` on both revisions. Figures of run 18:
-
-| target | specification or job | base, 136 MHz | revision, 142 MHz |
-|---|---|---|---|
-| workload power, typical corner | at most 53.35 / 55.67 mW (15% below release 1.2's 62.77 / 65.50 mW) | 52.68 mW (-16.1%), 43.9 mA | 54.98 mW (-16.1%), 45.8 mA |
-| clock network power | reported | 12.63 mW (22.66 in release 1.2) | 13.19 mW |
-| idle power | at most 15% of full load | 1.204 mW, 1.8% of 68.41 mW | 1.204 mW, 1.8% of 68.42 mW |
-| setup, slow corner, routed | WNS >= 0 | +0.137 ns at 7.353 ns | +0.106 ns at 7.042 ns; -0.174 ns on 26 endpoints of the base before the rounds (flow timing) |
-| hold, every corner and mode | WNS >= 0 | +0.049 ns | +0.047 ns |
-| clock insertion delay | at most 3.0 ns (budget 2.95 ns) | 2.459 ns, slow corner | 2.459 ns |
-| port register skew | within 0.5 ns of the mean | 0.290 ns | 0.289 ns |
-| clock-pin slew, typical corner | at most 150 ps | 104.5 ps | 116.9 ps |
-| change budget | 5% of instances, 2% of cell area | | 67 of 75,147 (0.09%), +328.4 um2 (0.03%) |
-| pins | equal to release 1.1's | equal | equal |
-| utilization | 53% | 50.05% | 50.05% |
-| DRC, LVS | clean | drc 3 of 3 in 4,460 s, lvs 11 of 11 | drc 3 of 3 in 3,743 s, lvs 11 of 11 |
-| sign-off | SIGNOFF PASS | 29 passed, failed rebuilt (release 1.2's views) | 30 passed, failed rebuilt (release 1.2's views) |
-
-The metal-only change on run 18's base (commit 9046039's retry, main deck
-per commit fc4f66e) ended in `SIGNOFF PASS stap_metal: 30 passed` (frozen 14
-of 14, drc 3 of 3, lvs 11 of 11; `runs/18-signoff-metal.txt`), and
-`runs/signoff.csv` holds the rows of run 18's three recorded sign-offs.
-
-The tables below are release 1.2's, at commit 4142f55, whose views differ
-from the ones now in `views/`.
 
 ### 136 MHz base
 
-Figures of release 1.2 from run 16's sign-off (`runs/16-signoff-base.txt`,
-`make signoff` on a fresh clone of commit a87d292 with an empty build
-folder, and `runs/16-release-base.txt`, the release run at commit 4142f55)
-and own checks (`runs/16-make-signoff.txt`), unless a row names another
+Figures of release 1.3 from run 19's sign-off (`runs/19-signoff-base.txt`,
+`make signoff` on a fresh clone of commit bb99fc4 with an empty build
+folder, and `runs/19-release-base.txt`, the release run on the same commit)
+and own checks (`runs/19-make-signoff.txt`), unless a row names another
 run.
 
 | target | specification | measured | run |
@@ -127,56 +84,62 @@ run.
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output, a third within a stated boundary and parts of the fourth (`make survivors`) | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
 | equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL every register matched, 729 of 32,628 compare points (partial products) rest on the check's random runs | `signoff` equiv, rtl |
-| cells | about 31,000 planned; the specification's size limit of 62,000 | 58,319 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.373 mm2 of standard cells after routing, spare cells included | `signoff` size |
+| cells | about 31,000 planned; the specification's size limit of 62,000 | 58,319 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.303 mm2 of standard cells after routing, spare cells included | `signoff` size |
 | spare cells | about 1% of the logic cells, counted in utilization | 735 spare cells in 49 clusters and 196 ties, 11,113 um2 | `make check-utilization` |
-| utilization, cells and macros over the core | 53%, with the ECO's 2% room | 51.59% after routing | `make check-utilization` |
+| utilization, cells and macros over the core | 53%, with the ECO's 2% room | 50.05% after routing | `make check-utilization` |
 | pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
-| setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.179 ns (func), +4.526 ns (shift) | `signoff` slack |
-| hold, every corner and mode | WNS >= 0 | +0.031 ns (fast corner) | `signoff` slack |
-| clock insertion delay | at most 3.0 ns | 2.390 ns at most, slow corner | `make check-insertion` |
-| port register skew | within 0.5 ns of the mean | 0.367 ns at the slow corner | `signoff` clocks |
-| clock-pin slew, typical corner | at most 150 ps | 118.4 ps | `signoff` clocks |
-| slew, capacitance, fanout | Liberty's limits | met (slew 0.529 of 0.595 ns, SRAM output 39.8 of 64 fF, fanout 8 of 8) | `signoff` electrical |
+| setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.137 ns (func), +4.743 ns (shift) | `signoff` slack |
+| hold, every corner and mode | WNS >= 0 | +0.049 ns (fast corner) | `signoff` slack |
+| clock insertion delay | at most 3.0 ns | 2.459 ns at most, slow corner (root 0.377, middle 1.209, local 0.873 at the latest sink) | `make check-insertion` |
+| port register skew | within 0.5 ns of the mean | 0.290 ns at the slow corner | `signoff` clocks |
+| clock-pin slew, typical corner | at most 150 ps | 104.5 ps | `signoff` clocks |
+| slew, capacitance, fanout | Liberty's limits | met (slew 0.527 of 0.595 ns at an SRAM input, 267.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
 | antenna | no net over the rules | 0 nets | `signoff` antenna |
-| power, workload, typical corner | reported | 62.77 mW | `signoff` power |
-| idle power | at most 15% of full load | 1.465 mW, 1.8% of 81.10 mW at full load | `make check-idle-power` |
-| static IR drop | at most 3% per rail | 0.19% (2.23 mV) on VDD, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
+| power, workload, typical corner | release 1.3's goal: at most 53.35 mW, 15% below release 1.2's 62.77 mW | 52.68 mW (-16.1%), 43.9 mA; clock network 12.63 mW (22.66 in release 1.2) | `signoff` power, goals; `make power-breakdown` |
+| idle power | at most 15% of full load | 1.204 mW, 1.8% of 68.41 mW at full load | `make check-idle-power` |
+| static IR drop | at most 3% per rail | 0.13% (1.52 mV) on VDD, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
 | scan shift through every chain | 8 chains pass | 8 of 8 (9,881 flops, the 49 spare flops among them, longest 1,398) | `make check-scan` |
 | no unknown control output after reset | none | 0 unknowns | `make check-four-state` |
 | TopMetal2 shapes | none | 0 shapes | `make check-topmetal2` |
 | die area | at most 4.705 mm2 | 4.704 mm2 | `signoff` goals |
-| DRC, LVS | clean | clean (drc 3 of 3 in 5,078 s, and in 1,574 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
+| DRC, LVS | clean | clean (drc 3 of 3 in 3,236 s with the extra rules, and in 944 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | LEF and three Liberty models in `views/base`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 16 |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 19 |
 
 ### 142 MHz revision
 
-Figures of release 1.2 from run 16's sign-off (`runs/16-signoff-eco.txt`,
-`make signoff` on a fresh clone of commit a87d292 with an empty build
-folder, and `runs/16-release-eco.txt`, the release run at commit 4142f55)
-and own checks (`runs/16-make-signoff.txt`) on ECO round 2 of run 16,
+Figures of release 1.3 from run 19's sign-off (`runs/19-signoff-eco.txt`,
+`make signoff` on a fresh clone of commit bb99fc4 with an empty build
+folder, and `runs/19-release-eco.txt`, the release run on the same commit)
+and own checks (`runs/19-make-signoff.txt`) on ECO round 2 of run 19,
 unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at 7.042 ns, slow corner, routed | WNS >= 0 | +0.122 ns (func), +4.526 ns (shift); -0.132 ns on 29 endpoints on the base before the rounds (flow timing) | `signoff` slack |
-| hold, every corner and mode | WNS >= 0 | +0.031 ns (fast corner) | `signoff` slack |
-| change budget | 5% of instances, 2% of cell area | 87 of 74,862 instances (0.12%), +459.0 um2 (0.03%) over two rounds | `make eco-budget` |
-| SRAM nets redrawn without a changed pin | none | 0 in the closing stage and in each round (1,536, 1,535 and 1,534 in release 1.1); 310 nets rerouted over both rounds in the frozen check (1,212 in release 1.1) | rounds' logs, `signoff` frozen |
-| equivalence with the frozen netlist and the RTL | proved | against the frozen netlist proved; against the RTL every register matched, 727 of 32,628 compare points rest on the check's random runs | `signoff` equiv, rtl |
+| setup at 7.042 ns, slow corner, routed | WNS >= 0 | +0.106 ns (func), +4.754 ns (shift); -0.174 ns on 26 endpoints on the base before the rounds (flow timing) | `signoff` slack |
+| hold, every corner and mode | WNS >= 0 | +0.047 ns (fast corner) | `signoff` slack |
+| change budget | 5% of instances, 2% of cell area | 67 of 75,147 instances (0.09%), +328.4 um2 (0.03%) over two rounds | `make eco-budget` |
+| SRAM nets redrawn without a changed pin | none | 0 in the closing stage and in each round; 276 nets rerouted over both rounds in the frozen check | rounds' logs, `signoff` frozen |
+| equivalence with the frozen netlist and the RTL | proved | against the frozen netlist proved; against the RTL every register matched, 729 of 32,628 compare points rest on the check's random runs | `signoff` equiv, rtl |
 | frozen logic, clock tree, ports, pins, outline | unchanged | unchanged (frozen 6 of 6) | `signoff` frozen |
 | pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, on the synthesized and on round 2's netlist (clk at design.json's 7.353 ns; the simulation has no cell delays) | `signoff` bench, gatesim |
-| clock insertion delay | at most 3.0 ns | 2.390 ns at most, slow corner | `make check-insertion` |
-| port register skew | within 0.5 ns of the mean | 0.366 ns at the slow corner | `signoff` clocks |
-| clock-pin slew, typical corner | at most 150 ps | 118.4 ps | `signoff` clocks |
-| slew, capacitance, fanout | Liberty's limits | met (slew 0.529 of 0.595 ns, SRAM output 39.8 of 64 fF, fanout 8 of 8) | `signoff` electrical |
-| power, workload at 7.042 ns, typical corner | reported | 65.50 mW | `signoff` power |
-| static IR drop | at most 3% per rail | 0.19% (2.33 mV) on VDD | `signoff` ir |
-| utilization, scan, TopMetal2 | as for the base | 51.60%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
-| DRC, LVS | clean | clean (drc 3 of 3 in 4,105 s, and in 1,908 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
+| clock insertion delay | at most 3.0 ns | 2.459 ns at most, slow corner | `make check-insertion` |
+| port register skew | within 0.5 ns of the mean | 0.289 ns at the slow corner | `signoff` clocks |
+| clock-pin slew, typical corner | at most 150 ps | 116.9 ps | `signoff` clocks |
+| slew, capacitance, fanout | Liberty's limits | met (slew 0.527 of 0.595 ns at an SRAM input, 267.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
+| power, workload at 7.042 ns, typical corner | release 1.3's goal: at most 55.67 mW, 15% below release 1.2's 65.50 mW | 54.98 mW (-16.1%), 45.8 mA; clock network 13.19 mW | `signoff` power, goals; `make power-breakdown` |
+| idle power | at most 15% of full load | 1.204 mW, 1.8% of 68.42 mW at full load | `make check-idle-power` |
+| static IR drop | at most 3% per rail | 0.13% (1.58 mV) on VDD | `signoff` ir |
+| utilization, scan, TopMetal2 | as for the base | 50.05%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
+| DRC, LVS | clean | clean (drc 3 of 3 in 2,828 s with the extra rules, and in 785 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | round 2's LEF and three Liberty models in `views/eco`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 16 |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 19 |
+
+The power bounds are release 1.3's goals, 15% below release 1.2's figures,
+written as `[[goal]]` entries of `signoff/stap.toml` and
+`signoff/stap_eco.toml` from commit 495d515; run 19 is the first run whose
+sign-off judged them (goals 3 of 3 and 4 of 4).
 
 This block has one level, so flat timing across a hierarchy does not apply.
 
@@ -197,45 +160,37 @@ within a stated boundary), the pin plan and its comparison
 (`constraints/pins.tsv`, `scripts/pin_plan.py`, `scripts/compare_pins.py`),
 the spare cells (`flow/spares.tcl`), SRAM nets kept through later routing
 sessions (`clear_gcell_rows`), the metal-only change (`eco/metal`,
-`metal.mk`), and the sign-off and release of both revisions from one
-`make signoff` on an empty build folder (run 16, release 1.2), recorded in
-`runs/signoff.csv`.
+`metal.mk`), the clock tree sized to its loads with its power breakdown
+(`make power-breakdown`), and the sign-off and release of both revisions
+from one `make signoff` on an empty build folder (run 19, release 1.3; run
+16, release 1.2), recorded in `runs/signoff.csv`.
 
 Open, and weaknesses:
 
-- Release 1.3 is not declared. Run 18's base and revision passed every
-  sign-off check but rebuilt, against release 1.2's views; its views and
-  `runs/signoff.csv` rows are committed after it, and a `make signoff` from
-  a clean checkout that holds them, with `signoff run --release` on both,
-  has not been run. Until then the release is release 1.2 (commit 4142f55),
-  whose views differ from the ones in `views/` now.
 - The metal-only change of commit c058910 failed on run 17's and run 18's
   bases with two shorts where the spare inverter `spare_05_inv_1` has its
-  output pin under a held clock wire on Metal2, so run 18's `make signoff`
-  did not sign it off. From commit 9046039 a routing marker on a changed net
-  leaves out the nearest spare cell of the change on that net, and the change
-  is chosen again (`eco/metal/attempts.sh`, up to four attempts); on run 18's
-  base the second attempt routed clean. That change was made by the same
-  command as `make metal`'s rule on run 18's build folder, outside make, and
-  signed off there (run 18's record).
+  output pin under a held clock wire on Metal2. From commit 9046039 a
+  routing marker on a changed net leaves out the nearest spare cell of the
+  change on that net, and the change is chosen again
+  (`eco/metal/attempts.sh`, up to four attempts); in run 19's `make
+  signoff` the second attempt routed clean and was signed off. The retry
+  steps round such a pin; it does not keep the router from leaving it.
 - The metal-only change is signed off on the kit's main deck only
   (`[decks] extra_rules = false` in `signoff/stap_metal.toml`, as at a
   release), to keep `make signoff` with its three sign-offs one after
-  another within about five hours; the base's sign-off runs the extra rules
+  another within about four hours; the base's sign-off runs the extra rules
   on the layout that the change starts from.
 - `make signoff` runs its three sign-offs one after another, so that only
   one writes `runs/signoff.csv` at a time, and builds the ECO rounds and the
   metal-only change while the base is signed off; it samples memory every
-  20 s and prints the peak. Run 18 ran it to its end in 4 h 2 min
-  (`SIGNOFF_JOBS=8`, without the metal sign-off, whose change failed): it
-  printed a peak of 38.4 GB of 47 GB with no swap, which includes a trial
-  sign-off of the metal-only change run beside it from 22:15 UTC; before
-  that its own peak was 30.2 GB, with the base's sign-off, ECO round 1, the
-  metal-only change and the own checks side by side.
+  20 s and prints the peak. Run 19 ran it to its end in 3 h 30 min
+  (`SIGNOFF_JOBS=8`) with a peak of 35.8 GB of 47 GB and no swap, with the
+  base's release run beside the revision's sign-off; without that run its
+  peak was 30.7 GB.
 - The tree builder's dummy loads include 30 sg13g2_buf_16, and 46 clock
   buffers stay over the 0.14 ns sizing target as sg13g2_buf_16 at the tree
-  stage (long wires); in run 18 the routing repair stepped up 25 clock
-  buffers and relayed no clock pin. The middle level of the insertion
+  stage (long wires); in runs 18 and 19 the routing repair stepped up 25
+  clock buffers and relayed no clock pin. The middle level of the insertion
   (root gate to leaf gate) takes 1.209 ns against its 1.10 ns share of the
   budget, within the 2.95 ns total.
 - Register power (22.9 mW) was left as it is: of the registers clocked in
@@ -307,7 +262,8 @@ Open, and weaknesses:
   and the budget script count added cells differently: in run 16 the frozen
   check counted 6 and the script 30, and the 24 between are the rounds'
   antenna diodes (20 in round 1 and 4 in round 2 by their change lists),
-  which the script counts and the frozen check does not.
+  which the script counts and the frozen check does not; in run 19 they
+  counted 3 and 9, the 6 between being round 1's antenna diodes.
 
 ## Using it
 
@@ -329,8 +285,8 @@ and runs the flow through global placement followed by its constraint, macro and
 (`flow/check.tcl`), the floorplan and scan check
 (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed
 database. Other targets: `make flow` (to detailed placement), `make gds` (to
-`build/flow/6_final.gds`, 2 h 10 min at 8 threads on an otherwise idle
-machine in run 16), `make timing`
+`build/flow/6_final.gds` and the views, 1 h 36 min at 8 threads from an
+empty build folder in run 19), `make timing`
 (the flow's slack in one session a mode and corner), `make -k checks` (the
 project's own checks on `build/flow/6_final.odb`), `make ir-sources` (the
 IR-drop feed points, `signoff/stap.sources.toml`), `make image`,
@@ -349,9 +305,8 @@ rounds, their views and the metal-only change while `signoff run --record`
 signs off `signoff/stap.toml`, runs the own checks on both final databases
 and the change budget, then signs off `signoff/stap_eco.toml` and
 `signoff/stap_metal.toml` with `--record`, one after the other, and prints
-one line for each and the memory peak (4 h 27 min at `SIGNOFF_JOBS=6` from
-an empty build folder in run 16, when the three sign-offs still ran side by
-side and took up to about 45 GB). `make power-breakdown` sums the base's
+one line for each and the memory peak (3 h 30 min at `SIGNOFF_JOBS=8` from
+an empty build folder in run 19). `make power-breakdown` sums the base's
 sign-off power table (`POWER_CONFIG=stap_eco OUT=build/eco/round2` for the
 revision's) by group, stage and level of the clock tree, drive and unit, and
 fails when the table does not parse or its total is more than 1% from the
