@@ -158,8 +158,10 @@ in_ready is low:
 - while rst_n holds the clk domain in reset, and for at least two cycles
   after its release (ENABLE resets to 0, so in practice until CTRL.ENABLE is
   written);
-- while the output FIFO (four entries), together with the bins already
-  between the input and the FIFO, leaves no room for one more bin.
+- while four bins hold room and no bin is partly received. A bin holds room
+  from the accept of its channel 0 until its output leaves.
+
+in_ready is high in all other cycles.
 
 With out_ready held high and the source offering a sample in every cycle,
 every second cycle is a transfer, and a chirp lasts exactly 4,096 cycles. The
@@ -185,7 +187,8 @@ Handshake
 
 The port uses a four-phase handshake on cfg_clk. The requester raises
 cfg_req with cfg_we, cfg_addr and cfg_wdata, holds all four until cfg_ack
-rises, then drops cfg_req, and cfg_ack falls after it. A new request may be
+rises, then drops cfg_req. cfg_ack falls at the second rising edge of cfg_clk
+after cfg_req falls. A new request may be
 raised once cfg_ack is low. For a read, cfg_rdata is valid while cfg_ack is
 high. For a write, cfg_rdata is 0 while cfg_ack is high.
 
@@ -248,7 +251,9 @@ are ignored. Bits not listed read as 0.
      - 2:0
      - RW
      - 3
-     - right shift of the array input
+     - right shift of the array input. The reset value suits inputs near
+       full scale, and SCALE is set for the input level as the
+       specification's Headroom section gives
    * - 0x04
      - DIAG_LOAD
      - 15:0
@@ -273,13 +278,16 @@ are ignored. Bits not listed read as 0.
      - 2
      - W1C
      - 0
-     - LATE: a chirp started while the array or weight unit was busy
+     - LATE: a chirp started while the array or weight unit was busy. LATE
+       is set one cycle after CHIRP_COUNT counts its chirp
    * -
      -
      - 4
      - RO
      - 0
-     - ARRAY_BUSY: the array is draining a set
+     - ARRAY_BUSY: the array is draining a set, or reloading R in the 20
+       cycles after the accept that starts a frame. It rises two cycles after
+       the accept that starts a set
    * -
      -
      - 5
@@ -348,17 +356,22 @@ rst_n alone
 Samples and outputs in flight are lost. The next accepted bin 0 channel 0
 starts a frame. A register access in progress on the clk side is either lost
 with the reset or carried out once more after the release, and the register
-then holds either its reset value or the value written. It is acknowledged
-once, after the release, or during the reset when its acknowledge was
-already crossing into cfg_clk when rst_n asserted.
+then holds either its reset value or the value written. A read cut so
+returns the value from before the reset or, when carried out again, the
+value read after the release. The access is acknowledged once, after the
+release, or during the reset when its acknowledge was already crossing into
+cfg_clk when rst_n asserted.
 
 cfg_rst_n alone
 ~~~~~~~~~~~~~~~
 
-The clk domain runs on. An access that had reached the clk side's
-synchronizer completes there exactly as written (the held copy does not
-change), without cfg_ack. One that had not is never carried out. A write is
-therefore carried out whole or not at all, never mixed with a later request.
+The clk domain runs on. The port takes a request at the second rising edge
+of cfg_clk after cfg_req rises, once the previous access has ended. An
+access completes in the clk domain exactly as written (the held copy does
+not change), without cfg_ack, if a rising clk edge comes between the port
+taking its request and cfg_rst_n asserting. One not taken before cfg_rst_n
+asserts is never carried out. A write is therefore carried out whole or not
+at all, never mixed with a later request.
 
 Where requests meet
 -------------------

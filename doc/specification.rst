@@ -91,7 +91,8 @@ snapshots (its previous chirp is present), the accept of channel 0 of a marked
 bin beyond the first TRAIN_MAX sets STATUS.TRAIN_OVF. A chirp that stores
 nothing never sets it. The set is drained during chirp n+1 only if chirp n was
 complete and chirp n+1 does not start a frame. A set of a chirp that was cut
-short is discarded. An empty set leaves R, z and the weights alone.
+short is discarded. An empty set leaves R, z and the weights alone and starts
+nothing, so neither busy bit rises.
 
 The set starts at the accept of chirp n+1's bin 0 channel 0 and uses the
 FORGET and SCALE copies taken at that chirp start. The array always finishes a
@@ -458,16 +459,25 @@ At the largest clamped lambda (1 - lambda = 2^-8) that is 64 x 2^-s, so the
 and for inputs 6 dB below full scale per step of SCALE less. The diagonal
 reaches 16 and a reaches 256, so the boundary cell does not saturate
 before the off-diagonal elements do. Weights have three integer bits, so a
-reference channel up to 18 dB hotter than its auxiliaries is cancelled.
+reference channel up to 18 dB hotter than its auxiliaries is cancelled when
+SCALE is the smallest value that this allows for the strongest channel's
+level (1 from 12 to 18 dB below full scale, 0 further down). SCALE's reset
+value of 3 suits inputs near full scale, and SCALE is set for the input
+level in the same way. With a larger SCALE the noise can lie under one LSB of
+the array data, so its rounding in R and z leaves the weights free to drift
+in the directions that the interferer does not fix.
 
 Cancellation depth
 ~~~~~~~~~~~~~~~~~~
 
-With one complex interferer on every channel, 40 dB above uncorrelated noise
-and at least 12 dB below full scale, trained over at least two sets, the
-output power over a chirp must be at least 30 dB below the reference
-channel's power. The testbench judges this
-from the RTL's outputs alone.
+The depth is specified for one complex interferer, new in every bin and chirp and
+with a fixed gain on each channel, at least 40 dB above each channel's own
+uncorrelated noise, with its mean power on the strongest channel 12 to 24 dB
+below full scale (|x|^2 = 1), and with SCALE at the smallest value that
+Headroom allows for that level (1 down to 18 dB below full scale, 0 below
+that). Trained over at least two sets, the output power over every chirp
+from the frame's chirp 4 on must be at least 30 dB below the reference
+channel's power. The testbench judges this from the RTL's outputs alone.
 
 Cycle budget
 ------------

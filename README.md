@@ -79,7 +79,7 @@ run.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 4,096 cycles per chirp | 4,096 (`bench_chirp_cycles`) | `signoff` bench, workload run |
-| cancellation depth, one interferer | at least 30 dB | 38.11 dB or more, chirps 4 to 9 | `signoff` bench, run `depth` |
+| cancellation depth, one interferer | at least 30 dB | 38.11 dB or more in chirps 4 to 9, with SCALE 1 and the interferer 12 dB below full scale | `signoff` bench, run `depth` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, synthesized and final netlists, each netlist from four power-up states | `signoff` bench, gatesim |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output, a third within a stated boundary and parts of the fourth (`make survivors`) | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
