@@ -46,9 +46,10 @@ check-insertion:
 		grep -E '^(clk insertion|FAIL|Error)' $$log || { tail -3 $$log; status=1; }; \
 	done; done; \
 	cat $(INSERTION_DIR)/*_*.log | awk '/^clk insertion [a-z]+ [a-z]+: / { runs++; sub(":", "", $$4); \
-		if ($$5 > worst) { worst = $$5; at = $$3 " " $$4 } } \
+		if ($$5 > worst) { worst = $$5; at = $$3 " " $$4 } \
+		if (match($$0, /without derates [0-9.]+/)) { plain = substr($$0, RSTART + 16, RLENGTH - 16) + 0; if (plain > balance) balance = plain } } \
 		END { if (runs != 6) { print "clk insertion: " runs " of 6 mode and corner runs reported"; exit 1 } \
-		printf "clk insertion: %.3f ns at most (%s) over func and shift at slow, typ and fast, limit 3.0 ns\n", worst, at }' || status=1; \
+		printf "clk insertion: %.3f ns at most with derates (%s) over func and shift at slow, typ and fast, limit 3.0 ns; %.3f ns without derates\n", worst, at, balance }' || status=1; \
 	exit $$status
 
 # four-state simulation of the synthesized netlist, since Icarus does not elaborate the RTL's constant functions
@@ -77,7 +78,9 @@ check-topmetal2:
 	@$(PYTHON_EXE) scripts/topmetal2.py $(OUT)/$(GDS)
 
 # idle against full-load standard-cell power, from traced windows of the workload on the netlist, compiled
-# without optimization because the traced model takes long to compile and runs for seconds
+# without optimization because the traced model takes long to compile and runs for seconds; clk runs at
+# the revision's period on the last ECO round's database and at the base's otherwise
+CHECK_PERIOD = $(if $(filter $(ECO_OUT),$(OUT)),7.042,7.353)
 check-idle-power: POWER_DIR = $(CHECKS)/power/$(basename $(notdir $(ODB)))
 check-idle-power:
 	$(call gate_netlist,$(POWER_DIR))
@@ -85,9 +88,11 @@ check-idle-power:
 		--top-module power_window -o power_window $(POWER_DIR)/cells.v scripts/clock_gate.sv $(SRAM_MODELS) \
 		$(POWER_DIR)/stap_top.v scripts/power_window.sv > $(POWER_DIR)/build.log 2>&1 || \
 		{ grep -m 5 %Error $(POWER_DIR)/build.log; echo "power simulation does not build"; exit 1; }
-	@timeout 900 $(POWER_DIR)/obj/power_window +vcd=$(POWER_DIR)/busy.vcd > $(POWER_DIR)/busy.log 2>&1 || { tail -3 $(POWER_DIR)/busy.log; exit 1; }
-	@timeout 900 $(POWER_DIR)/obj/power_window +idle +vcd=$(POWER_DIR)/idle.vcd > $(POWER_DIR)/idle.log 2>&1 || { tail -3 $(POWER_DIR)/idle.log; exit 1; }
-	@CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(POWER_DIR) $(OPENROAD) scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
+	@timeout 900 $(POWER_DIR)/obj/power_window +period_ns=$(CHECK_PERIOD) +vcd=$(POWER_DIR)/busy.vcd > $(POWER_DIR)/busy.log 2>&1 || \
+		{ tail -3 $(POWER_DIR)/busy.log; exit 1; }
+	@timeout 900 $(POWER_DIR)/obj/power_window +period_ns=$(CHECK_PERIOD) +idle +vcd=$(POWER_DIR)/idle.vcd > $(POWER_DIR)/idle.log 2>&1 || \
+		{ tail -3 $(POWER_DIR)/idle.log; exit 1; }
+	@CHECK_ODB=$(OUT)/$(ODB) CHECK_DIR=$(POWER_DIR) CLK_PERIOD=$(CHECK_PERIOD) $(OPENROAD) scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 		grep -E '^(busy|idle|Error)' $(POWER_DIR)/power.log || tail -3 $(POWER_DIR)/power.log; exit $$status
 
 # the sign-off's workload power by clock tree, unit and kind of cell, held against its report

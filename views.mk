@@ -4,7 +4,8 @@ VIEWS_CORNERS := slow typ fast
 # views of one routed build folder (1) at one clk period (2), made by the phony target (3); the
 # parasitics are the flow's own, nominal for the typical corner and scaled for the others
 define views_rules
-$(3): $(1)/views/stap_top.gds $(1)/views/stap_top.lef $(foreach corner,$(VIEWS_CORNERS),$(1)/views/stap_top_$(corner).lib $(1)/views/stap_top_$(corner).spef)
+$(3): $(1)/views/stap_top.gds $(1)/views/stap_top.lef \
+	$(foreach corner,$(VIEWS_CORNERS),$(1)/views/stap_top_$(corner).lib $(1)/views/stap_top_$(corner).spef $(1)/views/stap_top_$(corner).sdc)
 
 $(1)/views:
 	mkdir -p $$@
@@ -24,17 +25,25 @@ $(1)/views/stap_top_%.spef: $(1)/6_final.%.spef $(1)/6_final.odb | $(1)/views
 
 # the view scripts rerun when their inputs' content changes, not their dates
 $(1)/views/sums/abstract.sum: FORCE
-	$$(call content_sum,flow/views_abstract.tcl flow/config.tcl constraints/func.sdc)
+	$$(call content_sum,flow/views_abstract.tcl flow/config.tcl)
 
 $(1)/views/sums/corner.sum: FORCE
-	$$(call content_sum,flow/views_corner.tcl flow/config.tcl constraints/views.sdc constraints/func.sdc)
+	$$(call content_sum,flow/views_corner.tcl flow/views_load.tcl flow/config.tcl constraints/views.sdc constraints/func.sdc)
 
-$(1)/views/stap_top.lef $(1)/views/stap_top.v $(1)/views/stap_top.sdc &: $(1)/6_final.odb $(1)/views/sums/abstract.sum | $(1)/views
-	$$(call stage,VIEWS_ODB=$$< VIEWS_DIR=$(1)/views VIEWS_PERIOD=$(2) $(OPENROAD) flow/views_abstract.tcl,views_abstract)
+$(1)/views/sums/constraints.sum: FORCE
+	$$(call content_sum,flow/views_constraints.tcl flow/views_load.tcl flow/config.tcl constraints/func.sdc)
+
+$(1)/views/stap_top.lef $(1)/views/stap_top.v &: $(1)/6_final.odb $(1)/views/sums/abstract.sum | $(1)/views
+	$$(call stage,VIEWS_ODB=$$< VIEWS_DIR=$(1)/views $(OPENROAD) flow/views_abstract.tcl,views_abstract)
 
 $(1)/views/stap_top_%.lib: $(1)/views/stap_top_%.spef $(1)/6_final.odb $(1)/views/sums/corner.sum
 	$$(call stage,VIEWS_ODB=$(1)/6_final.odb VIEWS_DIR=$(1)/views VIEWS_PERIOD=$(2) VIEWS_CORNER=$$* \
 		$(OPENROAD) flow/views_corner.tcl,views_$$*)
+
+# the chip top's constraints, written from the functional ones with the port delays counted from the pin
+$(1)/views/stap_top_%.sdc: $(1)/views/stap_top_%.spef $(1)/6_final.odb $(1)/views/sums/constraints.sum
+	$$(call stage,VIEWS_ODB=$(1)/6_final.odb VIEWS_DIR=$(1)/views VIEWS_PERIOD=$(2) VIEWS_CORNER=$$* \
+		$(OPENROAD) flow/views_constraints.tcl,views_constraints_$$*)
 endef
 
 $(eval $(call views_rules,$(OUT),7.353,views))

@@ -55,8 +55,8 @@ the LEF abstract is unchanged, and their timing models differ.
    * - parasitics at each corner
      - ``stap_top_slow.spef``, ``stap_top_typ.spef``, ``stap_top_fast.spef``
      - no
-   * - constraints for the chip top
-     - ``stap_top.sdc``
+   * - constraints for the chip top, slow, typical and fast corners
+     - ``stap_top_slow.sdc``, ``stap_top_typ.sdc``, ``stap_top_fast.sdc``
      - no
 
 Each Liberty model is written in a session of its own corner, from the
@@ -119,9 +119,9 @@ Power
 Power is the sign-off's figure at the typical corner (1.2 V, 25 C) with the
 activity of the testbench's sustained workload, one chirp of 512 bins every
 4,096 cycles. Idle power is the own check's standard-cell power with the
-clock running and no chirp, against its own full-load window, which is
-busier than the workload. For release 1.3 (run 19, whose figures equal run
-18's):
+clock running at the revision's own period and no chirp, against its own
+full-load window, which is busier than the workload. For release 1.3 (run
+19, and run 20 for the idle power of the revision and the insertion):
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +140,10 @@ busier than the workload. For release 1.3 (run 19, whose figures equal run
      - 13.19 mW
    * - idle standard-cell power
      - 1.204 mW, 1.8% of full load
-     - 1.204 mW, 1.8% of full load
-   * - clock insertion, slow / typical / fast corner
-     - 2.459 / 1.620 / 1.130 ns
-     - 2.459 / 1.620 / 1.131 ns
+     - 1.248 mW, 1.7% of full load
+   * - clock insertion with derates, slow / typical / fast corner
+     - 2.582 / 1.701 / 1.187 ns
+     - 2.582 / 1.701 / 1.187 ns
    * - mean arrival at the clk port registers, slow corner
      - 2.128 ns
      - 2.130 ns
@@ -189,7 +189,8 @@ Clocks and timing
 
 clk and cfg_clk are asynchronous. The block's clock trees start at its pins,
 and the insertion delay from the clk pin to any register or macro clock pin is
-at most 3.0 ns at every corner and mode:
+at most 3.0 ns at every corner and mode with the sign-off's derates (2.582 ns
+at the slow corner). The chip top balances on the figures without derates:
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,7 @@ at most 3.0 ns at every corner and mode:
    * - corner
      - latest register or macro pin (ns)
      - earliest (ns)
-     - clk port registers, mean (ns)
+     - registers, mean (ns)
    * - slow
      - 2.459
      - 0.911
@@ -211,23 +212,56 @@ at most 3.0 ns at every corner and mode:
      - 0.439
      - 0.895
 
-The figures are run 19's base's (release 1.3), from ``make check-insertion``
-(latest and earliest, without derates) and from the sign-off's port skew
-check (mean), and are the same in the func and shift modes. Release 1.2's
-(run 16) were 2.390, 1.607 and 1.149 ns at the latest pin.
+The figures are the base's of release 1.3, from ``make check-insertion`` on
+run 20's database (latest and earliest, without derates) and from the
+views step and the sign-off's port skew check (mean), and are the same in
+the func and shift modes.
 
 The macro clock pins are tapped about 0.8 ns ahead of the registers around
 them, so the chip top must not balance to the macro pins. The timing models
 carry the block's clock insertion in their arcs, so the chip top times the
-block with ideal clocks at its pins and balances clk against the Doppler
-block with the insertion above.
+block with ideal clocks at its pins.
 
 The stream ports take 45% of the clk period as input delay and 40% as output
-delay, counted from the clock at the pin. The register port takes 10 ns each
-way of the 20 ns cfg_clk period. ``stap_top.sdc`` carries these budgets, the
-port loads and the asynchronous relation of the two clocks, and the chip top
-must meet them on its side. The revision's SDC differs from the base's only
-in the clk period, from which the stream budgets follow.
+delay, and the register port takes 10 ns each way of the 20 ns cfg_clk
+period. These budgets count from the block's mean clock arrival at its
+registers, which is how the sign-off times the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk, base (ns)
+     - clk, revision (ns)
+     - cfg_clk, both (ns)
+   * - slow
+     - 2.128
+     - 2.130
+     - 1.144
+   * - typical
+     - 1.345
+     - 1.346
+     - 0.695
+   * - fast
+     - 0.895
+     - 0.895
+     - 0.441
+
+The chip top must clock the port registers of both the range FFT and the
+Doppler block at that arrival, or meet the timing models' arcs as they
+stand.
+
+``stap_top_slow.sdc``, ``stap_top_typ.sdc`` and ``stap_top_fast.sdc`` state
+the budgets for the chip top with ideal clocks, so each port delay in them
+counts from the clock at the pin. Each is written from the functional
+constraints with its corner's mean arrival added to every input delay and
+taken from every output delay. At the slow corner of the base, in_data
+therefore takes 5.437 ns as its maximum and 2.128 ns as its minimum input
+delay, and out_data 0.813 ns as its maximum and -2.128 ns as its minimum
+output delay. The files also carry the port loads, the driving cell and the
+asynchronous relation of the two clocks. The revision's files differ from
+the base's in the clk period, from which the stream budgets follow, and in
+the arrivals.
 
 Test and resets
 ---------------
@@ -264,11 +298,11 @@ found the views in ``views/eco`` equal to the ones built from round 2's
 database. In release 1.2 (run 16) two rounds touched 87 instances and took
 setup from -0.132 ns to +0.122 ns.
 
-The clock insertion of round 2 (``make check-insertion`` on its database,
-run 19) is 2.459 ns at most at the slow corner, 1.620 ns at the typical and
-1.131 ns at the fast corner, in both modes, within 0.001 ns of the base's,
-and its clk port registers' mean arrival is 2.130 ns at the slow corner
-(sign-off, port skew). The outline, pins and power grid are the base's, so
-the pin table, the supply pins and the strap plan above hold for the
-revision, and the chip top times
-it with its own views and SDC (``build/eco/round2/views``, clk at 7.042 ns).
+The clock insertion of round 2 (``make check-insertion`` on run 20's
+database) is 2.582 ns at most with derates at the slow corner, and 2.459 ns,
+1.620 ns and 1.131 ns without derates at the slow, typical and fast corners,
+in both modes, within 0.001 ns of the base's. Its mean arrivals are in the
+table above. The outline, pins and power grid are the base's, so the pin
+table, the supply pins and the strap plan above hold for the revision, and
+the chip top times it with its own views and constraints
+(``build/eco/round2/views``, clk at 7.042 ns).

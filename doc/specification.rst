@@ -574,73 +574,55 @@ exactly the cycles of the table, and the testbench fails on such an
 assertion.
 
 The insertion delay from the clk pin to any register or macro clock pin is at
-most 3.0 ns at the slow corner, so that the chip top can balance the block
-with the Doppler block. The insertion check splits each path at its latest
-sink into the input buffer and root gate, the part between the root gate
-and the leaf gate or the tap's tree (the scripted trunk, or a gate driver
-and the tree builder's levels above a leaf gate), and the local levels
-below. The first plan budgeted 0.36 ns, 1.60 ns and 0.55 ns for them. The
-budget below was set from the tree of run 08 and holds the total to 2.95 ns.
-Run 17 is the first tree with cells sized to their loads, and its latest
-sink (``qrd.train_half_reg``, behind the array gate, a leaf gate and a
-relay) spends more than its level's budget between the root gate and the
-leaf gate, because that run's sizing measured inner buffers without their
-wires (runs, run 17). Run 18 sizes in rounds on fresh estimates: the same
-sink is within the total budget and within the first and last levels'
-shares, and its middle level takes 1.209 ns against its 1.10 ns share
-(runs, run 18). Run 19, release 1.3, gives run 18's figures:
+most 3.0 ns at the slow corner with the sign-off's 5% late derates on cells
+and nets, so that the chip top can balance the block with the Doppler block.
+The insertion check splits each path at its latest sink into the input
+buffer and root gate, the part between the root gate and the leaf gate or
+the tap's tree (the scripted trunk, or a gate driver and the tree builder's
+levels above a leaf gate), and the local levels below. The budget below was
+set from the tree of run 08, without derates, and holds the total to
+2.95 ns. The latest sink of release 1.3's databases (run 20) is
+``qrd.train_half_reg``, behind the array gate, a leaf gate and a relay, and
+its middle level is over its share:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - budget (ns)
-     - run 13, slow corner (ns)
-     - run 16, slow corner (ns)
-     - run 17, slow corner (ns)
-     - run 18, slow corner (ns)
+     - slow corner, with derates (ns)
+     - slow corner, without derates (ns)
    * - input buffer and root gate
      - 0.40
-     - 0.377
-     - 0.379
-     - 0.339
+     - 0.395
      - 0.377
    * - from the root gate to the leaf gate or tap tree
      - 1.10
-     - 1.137
-     - 1.110
-     - 1.441
+     - 1.269
      - 1.209
    * - local levels, from the leaf gate or tap tree to the register
      - 1.45
-     - 0.945
-     - 0.900
-     - 1.132
+     - 0.917
      - 0.873
    * - total
      - 2.95
-     - 2.458
-     - 2.390
-     - 2.911
+     - 2.582
      - 2.459
    * - margin to the specification's 3.0 ns
      - 0.05
-     - 0.542
-     - 0.610
-     - 0.089
+     - 0.418
      - 0.541
 
-In runs 18 and 19 the same sink is reached at 1.620 ns at the typical corner, and
-the latest sink at the fast corner is a chirp buffer register at 1.130 ns
-(1.886 ns and 1.283 ns at that sink in run 17). Both modes give the same
-figures, since the shift mode only opens the gates. The port registers hang on branches of their own
-behind delay chains that hold them within 0.5 ns of their mean, so on their
-paths the insertion check counts up to 1.88 ns before the first gate; those
-paths end well before the latest sink. The chip top must budget the block at
-the insertion of the release that it takes (2.87 ns for release 1.0, 2.46 ns
-for release 1.1 from run 13's databases, 2.39 ns for release 1.2 from run
-16's, 2.46 ns for release 1.3 from run 19's, equal to run 18's), and any change to the tree is held
-to the 2.95 ns total.
+The same sink is reached at 1.701 ns with derates (1.620 ns without) at the
+typical corner, and the latest sink at the fast corner is a chirp buffer
+register at 1.187 ns (1.130 ns). The revision's figures are within 0.002 ns
+of these. Both modes give the same figures, since the shift mode only opens
+the gates. The port registers hang on branches of their own behind delay
+chains that hold them within 0.5 ns of their mean, so on their paths the
+insertion check counts up to 1.94 ns with derates before the first gate;
+those paths end well before the latest sink. The chip top balances on the
+figures without derates, and any change to the tree is held to the 2.95 ns
+total.
 
 The trunk has nine sg13g2_buf_16 stages about 230 um apart, and its taps and
 macro branches keep sg13g2_buf_16 for their channel wires. Every other clock

@@ -390,6 +390,13 @@ partner and none differs. 733 of the 32,622 compare points, the
 multipliers' partial products, are not proved and rest on the check's
 random runs of 20,000 cycles, which found no difference.
 
+The insertion check's derated limit has not been seen to fail on its own.
+Copies of the final database with the clk input buffer, and the buffers that
+it drives, replaced by sg13g2_buf_1 to sg13g2_buf_4 reached at most 2.773 ns
+with derates (2.641 ns without), because the latest sink lies behind the
+root clock gate, so they pass both ways. The failure on a database without a
+tree is the check's only negative run.
+
 The other cases meet an exact tie in back-substitution only by chance, about
 once in 4,000 row parts, so the roundings there are guarded by the ties case
 alone. Coverage and mutants are measured on RTL only.
@@ -413,10 +420,14 @@ GDS beside it, and each was seen to fail on a bad input made for it.
        (length traced back from scan_out) and compares it at scan_out
      - one flop's scan input cut: 429 of 942 bits of chain 3 wrong
    * - check-insertion
-     - clock arrival at every register and SRAM clock pin, modes func and
-       shift, slow, typical and fast corners, by level (root, trunk,
-       local); fails over 3.0 ns or where no tree is built
-     - the placed database (ideal clocks): no clock tree is built
+     - clock arrival at every register and SRAM clock pin with the
+       sign-off's derates, modes func and shift, slow, typical and fast
+       corners, by level (root, trunk, local); fails over 3.0 ns or where no
+       tree is built. The arrivals without derates are reported beside, for
+       the chip top's balancing
+     - the placed database (ideal clocks): no clock tree is built. No input
+       that passes without derates and fails with them was made (listed
+       under Known weaknesses)
    * - check-four-state
      - Icarus on the synthesized netlist with the kit's cell models, both
        resets at their minimum length, a register write and read and 16
@@ -429,8 +440,11 @@ GDS beside it, and each was seen to fail on a bad input made for it.
    * - check-idle-power
      - standard-cell power at the typical corner of a 1,000-cycle idle and a
        1,000-cycle busy window of the workload stimulus, replayed into the
-       netlist; idle at most 15% of busy
-     - all 166 clock gates forced open: 98.7%
+       netlist with clk at the database's period (7.042 ns on the last ECO
+       round); idle at most 15% of busy. Each window's clk period is read
+       from its trace and must equal the constraints' period
+     - all 166 clock gates forced open: 98.7%. Windows traced at 7.353 ns
+       against constraints at 7.042 ns: stopped before any power figure
    * - check-topmetal2
      - no shape on TopMetal2 in the GDS, the layer number read from the
        kit's layer file

@@ -1,6 +1,5 @@
-# abstract and netlist, and the block's own constraints for the chip top with ideal clocks, so that
-# port delays count from the clock port
-# (run by views.mk with VIEWS_ODB, VIEWS_DIR and VIEWS_PERIOD)
+# abstract and netlist
+# (run by views.mk with VIEWS_ODB and VIEWS_DIR)
 source flow/config.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -11,7 +10,3 @@ read_db $::env(VIEWS_ODB)
 
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/stap_top.lef
 write_verilog $::env(VIEWS_DIR)/stap_top.v
-
-set clk_period $::env(VIEWS_PERIOD)
-read_sdc constraints/func.sdc
-write_sdc -no_timestamp $::env(VIEWS_DIR)/stap_top.sdc

@@ -213,3 +213,13 @@ figures that the sign-off's record check compares, written by
      - 0 (drc 3 of 3 on base, revision and metal-only change)
      - 1.30
      - 50.05% (base), 50.05% (round 2)
+   * - :doc:`20-chip-top-constraints`
+     - b5c1ad3 (make signoff, empty build folder), then the following commit's changed steps
+     - make signoff on another machine: SIGNOFF PASS for the base (30), the revision (31) and the metal-only change (30), own checks and budget pass, views byte-equal to the committed ones; then on its databases the chip top's constraints one corner a file from the mean clock arrivals, the insertion check with derates (2.582 ns on both) and the revision's idle power at 7.042 ns (1.7%)
+     - +0.137 / 0.0 (base)
+     - +0.106 / 0.0 (round 2)
+     - +0.049 (base), +0.047 (round 2)
+     - 0
+     - 0 (drc 3 of 3 on base, revision and metal-only change)
+     - 1.30
+     - 50.05% (base), 50.05% (round 2)

@@ -16,10 +16,9 @@ foreach master $macro_masters { read_liberty [macro_view $master lib $corner] }
 read_db $odb
 set block [ord::get_db_block]
 
-# the insertion delay is a balancing figure for the chip top, so it is read without the derates
+# the limit holds with the sign-off's derates, which the constraints set
 set clock_tree_built 1
 read_sdc constraints/$mode.sdc
-unset_timing_derate
 source scripts/parasitics.tcl
 
 # levels of the tree, taken from its structure on each path from the pin to a sink:
@@ -117,7 +116,7 @@ foreach sink $sinks {
     set least [expr {min($least, $total)}]
 }
 set failures {}
-set figure [format "clk insertion %s %s: %.3f ns at most (root %.3f, trunk %.3f, local %.3f), %.3f ns least, %d sinks, %d tree buffers" \
+set figure [format "clk insertion %s %s: %.3f ns at most with derates (root %.3f, trunk %.3f, local %.3f), %.3f ns least, %d sinks, %d tree buffers" \
     $mode $corner $worst {*}[dict values $level_max] $least [llength $sinks] $buffers]
 if {![llength $sinks]} { lappend failures "no register or macro clock pin found on clk" }
 if {$worst > $insertion_limit} { lappend failures [format "%s is reached at %.3f ns, over %.1f ns" $worst_pin $worst $insertion_limit] }
@@ -142,7 +141,18 @@ if {$slew_limit ne ""} {
     append figure [format ", clock slew %.3f ns at most against %.3f ns on %d pins" $slowest $slew_limit [llength $tree_pins]]
 }
 
+# the chip top balances on figures without the derates, which are reported beside the checked ones
+unset_timing_derate
+set balance_latest 0.0
+set balance_least 1e9
+foreach sink $sinks {
+    set total [arrival [lindex $sink 0]]
+    set balance_latest [expr {max($balance_latest, $total)}]
+    set balance_least [expr {min($balance_least, $total)}]
+}
+append figure [format ", without derates %.3f ns at most and %.3f ns least" $balance_latest $balance_least]
+
 puts $figure
-if {[info exists worst_pin]} { puts [format "clk insertion %s %s worst sink %s: root %.3f, trunk %.3f, local %.3f" $mode $corner $worst_pin {*}$worst_levels] }
+if {[info exists worst_pin]} { puts [format "clk insertion %s %s worst sink %s with derates: root %.3f, trunk %.3f, local %.3f" $mode $corner $worst_pin {*}$worst_levels] }
 foreach failure [lrange $failures 0 9] { puts "FAIL $failure" }
 if {[llength $failures]} { exit 1 }

@@ -19,8 +19,42 @@ set clock_tree_built 1
 read_sdc constraints/func.sdc
 source scripts/parasitics.tcl
 
+# the clk period of a window's trace, from the third and fourth rising edges of the block's clk pin
+proc traced_period {window} {
+    set vcd [open $::folder/$window.vcd]
+    set scopes {}
+    set code ""
+    set unit ""
+    set rises {}
+    while {[llength $rises] < 4 && [gets $vcd line] >= 0} {
+        if {[regexp {^\s*\$timescale\s+(\d+)\s*([munpf]?s)} $line -> count suffix]} {
+            set unit [expr {$count * [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $suffix]}]
+        } elseif {[regexp {^\s*\$scope\s+\S+\s+(\S+)} $line -> scope]} {
+            lappend scopes $scope
+        } elseif {[regexp {^\s*\$upscope} $line]} {
+            set scopes [lrange $scopes 0 end-1]
+        } elseif {[regexp {^\s*\$var\s+\S+\s+1\s+(\S+)\s+clk\s+\$end} $line -> found] && [lindex $scopes end] eq "dut"} {
+            set code $found
+        } elseif {[regexp {^#(\d+)} $line -> time]} {
+            set now $time
+        } elseif {$code ne "" && $line eq "1$code" && [info exists now]} {
+            lappend rises $now
+        }
+    }
+    close $vcd
+    if {$unit eq "" || $code eq "" || [llength $rises] < 4} {
+        error "no clk period found in the trace of the $window window"
+    }
+    return [expr {([lindex $rises 3] - [lindex $rises 2]) * $unit}]
+}
+
 # standard-cell power of each window, the total less macros and pads
 proc cell_power {window} {
+    set period [traced_period $window]
+    set constrained [get_property [get_clocks clk] period]
+    if {abs($period - $constrained) > 0.005} {
+        error [format "the %s window is traced with clk at %.3f ns and the constraints give %.3f ns" $window $period $constrained]
+    }
     read_vcd -scope power_window/dut $::folder/$window.vcd
     sta::redirect_string_begin
     report_activity_annotation
@@ -54,5 +88,6 @@ close $table
 
 set idle [cell_power idle]
 set share [expr {100.0 * $idle / $busy}]
-puts [format "idle standard-cell power %.3f mW, %.1f%% of %.3f mW at full load, limit %.0f%%" $idle $share $busy $idle_limit]
+puts [format "idle standard-cell power %.3f mW, %.1f%% of %.3f mW at full load, clk at %.3f ns, limit %.0f%%" \
+    $idle $share $busy [get_property [get_clocks clk] period] $idle_limit]
 if {$share > $idle_limit} { exit 1 }

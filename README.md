@@ -37,6 +37,19 @@ are byte-equal to run 18's (`runs/18-sized-tree-signoff.rst`), so the
 figures below are run 19's and run 18's alike, and the layout picture above
 is run 18's.
 
+Run 20 (`runs/20-chip-top-constraints.rst`) built release 1.3 again with
+`make signoff SIGNOFF_JOBS=8` on a fresh clone of commit b5c1ad3 with an
+empty build folder on another machine: the three sign-offs passed as in run
+19 (30, 31 and 30 passed), every own check passed and the views of both
+revisions came out byte-equal to the committed ones. On run 20's databases
+the later commits then rebuilt the chip top's constraints, now one file for
+each corner with every port delay counted from the pin plus the block's mean
+clock arrival (integration notes, Clocks and timing), and ran the clock
+insertion check with the sign-off's derates (2.582 ns of 3.0 on both
+revisions) and the revision's idle power check at 7.042 ns (1.7% of full
+load). `make signoff` has not been run on the commit that holds these
+changes, and no release is declared from it.
+
 The metal-only change is a proof of the procedure, not a revision for
 hand-off. From commit 9046039 a routing marker on a changed net leaves out
 the nearest spare cell of the change on that net and the change is chosen
@@ -90,13 +103,13 @@ run.
 | pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
 | setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.137 ns (func), +4.743 ns (shift) | `signoff` slack |
 | hold, every corner and mode | WNS >= 0 | +0.049 ns (fast corner) | `signoff` slack |
-| clock insertion delay | at most 3.0 ns | 2.459 ns at most, slow corner (root 0.377, middle 1.209, local 0.873 at the latest sink) | `make check-insertion` |
+| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.582 ns at most (root 0.395, middle 1.269, local 0.917 at the latest sink); 2.459 ns without derates (run 20) | `make check-insertion` |
 | port register skew | within 0.5 ns of the mean | 0.290 ns at the slow corner | `signoff` clocks |
 | clock-pin slew, typical corner | at most 150 ps | 104.5 ps | `signoff` clocks |
 | slew, capacitance, fanout | Liberty's limits | met (slew 0.527 of 0.595 ns at an SRAM input, 267.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
 | antenna | no net over the rules | 0 nets | `signoff` antenna |
 | power, workload, typical corner | release 1.3's goal: at most 53.35 mW, 15% below release 1.2's 62.77 mW | 52.68 mW (-16.1%), 43.9 mA; clock network 12.63 mW (22.66 in release 1.2) | `signoff` power, goals; `make power-breakdown` |
-| idle power | at most 15% of full load | 1.204 mW, 1.8% of 68.41 mW at full load | `make check-idle-power` |
+| idle power | at most 15% of full load | 1.204 mW, 1.8% of 68.41 mW at full load (clk at 7.353 ns) | `make check-idle-power` |
 | static IR drop | at most 3% per rail | 0.13% (1.52 mV) on VDD, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
 | scan shift through every chain | 8 chains pass | 8 of 8 (9,881 flops, the 49 spare flops among them, longest 1,398) | `make check-scan` |
 | no unknown control output after reset | none | 0 unknowns | `make check-four-state` |
@@ -124,12 +137,12 @@ unless a row names another run.
 | frozen logic, clock tree, ports, pins, outline | unchanged | unchanged (frozen 6 of 6) | `signoff` frozen |
 | pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, on the synthesized and on round 2's netlist (clk at design.json's 7.353 ns; the simulation has no cell delays) | `signoff` bench, gatesim |
-| clock insertion delay | at most 3.0 ns | 2.459 ns at most, slow corner | `make check-insertion` |
+| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.582 ns at most; 2.459 ns without derates (run 20) | `make check-insertion` |
 | port register skew | within 0.5 ns of the mean | 0.289 ns at the slow corner | `signoff` clocks |
 | clock-pin slew, typical corner | at most 150 ps | 116.9 ps | `signoff` clocks |
 | slew, capacitance, fanout | Liberty's limits | met (slew 0.527 of 0.595 ns at an SRAM input, 267.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
 | power, workload at 7.042 ns, typical corner | release 1.3's goal: at most 55.67 mW, 15% below release 1.2's 65.50 mW | 54.98 mW (-16.1%), 45.8 mA; clock network 13.19 mW | `signoff` power, goals; `make power-breakdown` |
-| idle power | at most 15% of full load | 1.204 mW, 1.8% of 68.42 mW at full load | `make check-idle-power` |
+| idle power, clk at 7.042 ns | at most 15% of full load | 1.248 mW, 1.7% of 71.44 mW at full load (run 20) | `make check-idle-power` |
 | static IR drop | at most 3% per rail | 0.13% (1.58 mV) on VDD | `signoff` ir |
 | utilization, scan, TopMetal2 | as for the base | 50.05%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
 | DRC, LVS | clean | clean (drc 3 of 3 in 2,828 s with the extra rules, and in 785 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
@@ -167,6 +180,14 @@ from one `make signoff` on an empty build folder (run 19, release 1.3; run
 
 Open, and weaknesses:
 
+- `make signoff` has not been run on the commit that writes the chip top's
+  constraints one corner a file and checks the insertion with derates and
+  the revision's idle power at 7.042 ns. Those steps ran alone on run 20's
+  databases with that commit's scripts (`runs/20-chip-top-constraints.rst`).
+- The chip top's constraints have not been timed against the block's timing
+  models here, so that the models meet them rests on the sign-off's port
+  budgets, which count from the same mean arrivals.
+
 - The metal-only change of commit c058910 failed on run 17's and run 18's
   bases with two shorts where the spare inverter `spare_05_inv_1` has its
   output pin under a held clock wire on Metal2. From commit 9046039 a
@@ -191,8 +212,13 @@ Open, and weaknesses:
   buffers stay over the 0.14 ns sizing target as sg13g2_buf_16 at the tree
   stage (long wires); in runs 18 and 19 the routing repair stepped up 25
   clock buffers and relayed no clock pin. The middle level of the insertion
-  (root gate to leaf gate) takes 1.209 ns against its 1.10 ns share of the
-  budget, within the 2.95 ns total.
+  (root gate to leaf gate) takes 1.209 ns without derates against its 1.10 ns
+  share of the budget, within the 2.95 ns total (1.269 ns with derates).
+- The clock insertion check with derates has not been seen to fail on an
+  input that passes without them (doc/verification.rst, Known weaknesses).
+- The chip top's constraints are built by `make views` and `make views-eco`
+  and are not compared by the sign-off, which keeps the LEF and Liberty
+  views only.
 - Register power (22.9 mW) was left as it is: of the registers clocked in
   nearly every cycle whose data rarely changes, almost all have no enable in
   the RTL, and a smaller clock-gate group gains about 0.08 mW (run 17's
