@@ -28,7 +28,12 @@ corner's parasitics and the functional constraints' drivers and derates, and
 adds it to every input delay and takes it from every output delay. A port
 delay that it cannot parse stops it. The abstract step no longer writes an
 SDC. The script was run directly on the copies of each database's SPEF
-files, not through ``make views``:
+files first. ``make views views-eco`` on commit 1d8b58a then built them
+through make over run 20's build folder in 10 min: the six files equal the
+direct runs' byte for byte, and the LEF and Liberty views of both revisions
+came out byte-equal to the committed ones after the corner scripts' shared
+loading. A kept build folder still holds the old ``stap_top.sdc``, which
+nothing writes now. The mean arrivals:
 
 .. list-table::
    :header-rows: 1
