@@ -1,5 +1,6 @@
 CHECKS := build/checks
-OWN_CHECKS := check-scan check-insertion check-four-state check-utilization check-idle-power check-topmetal2 check-pins
+OWN_CHECKS := check-scan check-insertion check-four-state check-utilization check-idle-power check-topmetal2 check-pins \
+	check-models
 .PHONY: checks ir-sources power-breakdown $(OWN_CHECKS)
 
 # make -k checks runs every one; they judge the final database unless ODB is given on the command line
@@ -117,6 +118,27 @@ check-pins:
 	@git show $(PIN_REFERENCE):views/base/stap_top.lef > $(CHECKS)/release_1.1.lef || { echo "no abstract of release 1.1 at $(PIN_REFERENCE)"; exit 1; }
 	@python3 scripts/compare_pins.py $(CHECKS)/release_1.1.lef $(OUT)/views/stap_top.lef > $(CHECKS)/pins.log 2>&1; status=$$?; \
 		sed '$$d' $(CHECKS)/pins.log | head -5; tail -1 $(CHECKS)/pins.log; exit $$status
+
+# the views' timing models against the chip top's constraints files, one corner a session, with the
+# clocks propagated as the integration notes tell the chip top; MODELS_CLOCKS=ideal times them with
+# ideal clocks, in which the files do not hold
+MODELS_CLOCKS ?= propagated
+check-models: MODELS_DIR = $(CHECKS)/models
+check-models:
+	@mkdir -p $(MODELS_DIR)
+	@status=0; \
+	for corner in slow typ fast; do \
+		log=$(MODELS_DIR)/$${corner}_$(MODELS_CLOCKS).log; \
+		VIEWS_DIR=$(OUT)/views CHECK_DIR=$(MODELS_DIR) CORNER=$$corner MODELS_CLOCKS=$(MODELS_CLOCKS) \
+			sta -no_init -no_splash -exit scripts/models_timing.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(models|Error)' $$log || { tail -3 $$log; status=1; }; \
+	done; \
+	cat $(MODELS_DIR)/*_$(MODELS_CLOCKS).log | awk '/^models [a-z]+ [a-z]+ (setup|hold): / { runs++; slack = $$5 + 0; \
+		if (!($$4 in worst) || slack < worst[$$4]) { worst[$$4] = slack; at[$$4] = $$2 } } \
+		END { if (runs != 6) { print "models: " runs " of 6 corner and check results reported"; exit 1 } \
+		printf "models: worst setup %+.3f ns (%s), worst hold %+.3f ns (%s) against the chip top'"'"'s constraints, $(MODELS_CLOCKS) clocks, slow, typ and fast\n", \
+			worst["setup:"], at["setup:"], worst["hold:"], at["hold:"] }' || status=1; \
+	exit $$status
 
 # feed points for the sign-off drop analysis, where the chip top's TopMetal2 straps cross the TopMetal1 pins
 IR_SOURCES ?= signoff/stap.sources.toml

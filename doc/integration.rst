@@ -219,8 +219,9 @@ the func and shift modes.
 
 The macro clock pins are tapped about 0.8 ns ahead of the registers around
 them, so the chip top must not balance to the macro pins. The timing models
-carry the block's clock insertion in their arcs, so the chip top times the
-block with ideal clocks at its pins.
+carry the block's clock insertion as clock tree paths on clk and cfg_clk,
+which static timing applies to propagated clocks only, so the chip top times
+the block with propagated clocks.
 
 The stream ports take 45% of the clk period as input delay and 40% as output
 delay, and the register port takes 10 ns each way of the 20 ns cfg_clk
@@ -252,8 +253,11 @@ Doppler block at that arrival, or meet the timing models' arcs as they
 stand.
 
 ``stap_top_slow.sdc``, ``stap_top_typ.sdc`` and ``stap_top_fast.sdc`` state
-the budgets for the chip top with ideal clocks, so each port delay in them
-counts from the clock at the pin. Each is written from the functional
+the budgets for the chip top, which times the block with propagated clocks,
+so that the timing models' clock tree paths give its insertion, and each
+port delay in them counts from the clock at the pin. ``make check-models``
+times each revision's models against its files in that mode at each corner.
+Each is written from the functional
 constraints with its corner's mean arrival added to every input delay and
 taken from every output delay. At the slow corner of the base, in_data
 therefore takes 5.437 ns as its maximum and 2.128 ns as its minimum input

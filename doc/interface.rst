@@ -159,7 +159,8 @@ in_ready is low:
   after its release (ENABLE resets to 0, so in practice until CTRL.ENABLE is
   written);
 - while four bins hold room and no bin is partly received. A bin holds room
-  from the accept of its channel 0 until its output leaves.
+  from the accept of its channel 0 until its output leaves, or, where its
+  chirp is cut short before its channel 3, until the transfer that cuts it.
 
 in_ready is high in all other cycles.
 

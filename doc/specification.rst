@@ -471,8 +471,9 @@ Cancellation depth
 ~~~~~~~~~~~~~~~~~~
 
 The depth is specified for one complex interferer, new in every bin and chirp and
-with a fixed gain on each channel, at least 40 dB above each channel's own
-uncorrelated noise, with its mean power on the strongest channel 12 to 24 dB
+with a fixed gain on each channel, the reference channel's at most 3 dB below
+the strongest channel's and every channel's at most 12 dB below it, at least
+40 dB above each channel's own uncorrelated noise, with its mean power on the strongest channel 12 to 24 dB
 below full scale (|x|^2 = 1), and with SCALE at the smallest value that
 Headroom allows for that level (1 down to 18 dB below full scale, 0 below
 that). Trained over at least two sets, the output power over every chirp

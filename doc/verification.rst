@@ -406,7 +406,7 @@ Checks on the layout
 
 Short scripts of the project cover what the sign-off command does not
 measure. ``make -k checks`` runs them on ``build/flow/6_final.odb`` and the
-GDS beside it, and each was seen to fail on a bad input made for it.
+GDS and views beside it, and each was seen to fail on a bad input made for it.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +449,17 @@ GDS beside it, and each was seen to fail on a bad input made for it.
      - no shape on TopMetal2 in the GDS, the layer number read from the
        kit's layer file
      - a GDS with one TopMetal2 box, and a missing file
+   * - check-models
+     - each corner's timing model from the views step against that corner's
+       chip-top constraints file, in OpenSTA with a netlist that holds only
+       the block, every port tied to a pin of the same name, and propagated
+       clocks, as the integration notes tell the chip top; worst setup and
+       hold slack must not be negative, and a missing file, path or slack
+       stops it
+     - the same files timed with ideal clocks, which leaves out the models'
+       clock tree paths: base, slow corner, setup -0.245 ns at out_ready and
+       hold -0.352 ns at cfg_ack; hold misses at cfg_ack at the typical and
+       fast corners too
 
 The four-state run uses the synthesized netlist because Icarus does not
 elaborate the RTL's constant functions and assignment patterns. The power

@@ -1,6 +1,8 @@
-# the chip top's constraints at one corner, with ideal clocks, so that every port delay counts from the
-# clock at the pin. The block's budgets count from its mean clock arrival at the registers, as the
-# sign-off times them, so that arrival is added to each input delay and taken from each output delay
+# the chip top's constraints at one corner, for a chip top that times the block with propagated clocks,
+# so that the timing model's clock tree paths give the block's insertion; the clocks are defined at the
+# pins, so every port delay counts from the clock at the pin. The block's budgets count from its mean
+# clock arrival at the registers, as the sign-off times them, so that arrival is added to each input
+# delay and taken from each output delay
 # (run by views.mk with VIEWS_ODB, VIEWS_DIR, VIEWS_PERIOD and VIEWS_CORNER)
 source flow/views_load.tcl
 
@@ -24,7 +26,7 @@ set lines [split [string trimright [read $source] \n] \n]
 close $source
 file delete $ideal
 set sdc [open $::env(VIEWS_DIR)/stap_top_$corner.sdc w]
-puts $sdc [format "# %s corner: port delays count from the clock at the pin, the budgets plus the mean clock arrival at the registers (clk %.3f ns, cfg_clk %.3f ns)" \
+puts $sdc [format "# %s corner, for the chip top with propagated clocks, so that the block's timing model gives its clock insertion: port delays count from the clock at the pin, the budgets plus the mean clock arrival at the registers (clk %.3f ns, cfg_clk %.3f ns)" \
     $corner {*}[dict values $arrival]]
 set shifted 0
 foreach line $lines {

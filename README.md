@@ -117,6 +117,7 @@ run.
 | die area | at most 4.705 mm2 | 4.704 mm2 | `signoff` goals |
 | DRC, LVS | clean | clean (drc 3 of 3 in 3,236 s with the extra rules, and in 944 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | LEF and three Liberty models in `views/base`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
+| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.598 ns (slow, out_data), worst hold +0.119 ns (fast, cfg_ack) (run 20's views) | `make check-models` |
 | full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 19 |
 
 ### 142 MHz revision
@@ -147,6 +148,7 @@ unless a row names another run.
 | utilization, scan, TopMetal2 | as for the base | 50.05%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
 | DRC, LVS | clean | clean (drc 3 of 3 in 2,828 s with the extra rules, and in 785 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | round 2's LEF and three Liberty models in `views/eco`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
+| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.369 ns (slow, out_data), worst hold +0.119 ns (fast, cfg_ack) (run 20's views) | `make check-models` |
 | full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 19 |
 
 The power bounds are release 1.3's goals, 15% below release 1.2's figures,
@@ -184,9 +186,11 @@ Open, and weaknesses:
   constraints one corner a file and checks the insertion with derates and
   the revision's idle power at 7.042 ns. Those steps ran alone on run 20's
   databases with that commit's scripts (`runs/20-chip-top-constraints.rst`).
-- The chip top's constraints have not been timed against the block's timing
-  models here, so that the models meet them rests on the sign-off's port
-  budgets, which count from the same mean arrivals.
+- `make check-models` times each revision's timing models against its chip
+  top constraints with the block alone, every port tied to a chip pin, so
+  no wire or cell of the chip top is in its paths. The files' line
+  `current_design stap_top` is ignored there with a warning, since the top
+  of that netlist is not the block.
 
 - The metal-only change of commit c058910 failed on run 17's and run 18's
   bases with two shorts where the spare inverter `spare_05_inv_1` has its
@@ -337,7 +341,9 @@ sign-off power table (`POWER_CONFIG=stap_eco OUT=build/eco/round2` for the
 revision's) by group, stage and level of the clock tree, drive and unit, and
 fails when the table does not parse or its total is more than 1% from the
 sign-off's figure. `make metal` runs the metal-only change alone (`build/metal`), `make
-check-pins` compares a built abstract's pins with release 1.1's, and
+check-pins` compares a built abstract's pins with release 1.1's, `make
+check-models` times the views' timing models against the chip top's
+constraints with propagated clocks at each corner, and
 `scripts/redrawn_nets.py START PLACED [FINAL]` counts the nets that a
 closing stage or round redrew.
 
