@@ -7,9 +7,13 @@ which timing ECO rounds make from the base's routed database without a change
 of function and which is signed off too. Both have the same outline, pins,
 macros, power grid, clock gates and clock tree structure, so the chip top
 places either one in the same slot. The databases described here are
-release 1.3's (commit bb99fc4): run 19's, built by one ``make signoff`` from
-an empty build folder and released with ``signoff run --release`` on both
-revisions, and byte-equal to run 18's. Release 1.3 keeps release 1.2's RTL,
+release 1.4's (commit 21f9221), which are release 1.3's (commit bb99fc4):
+run 19 built them by one ``make signoff`` from an empty build folder,
+byte-equal to run 18's, run 20 built them so again on commit b5c1ad3, and
+run 21 signed them off on commit 21f9221 over run 20's build folder and
+released both revisions with ``signoff run --release``. Release 1.4 adds
+the chip-top constraints one file a corner and the check of the timing
+models against them (Clocks and timing). Release 1.3 keeps release 1.2's RTL,
 outline, pins and spare cells and sizes the clock tree's buffers to their
 loads, which lowers the workload power by 16%. Release 1.2 (commit 4142f55,
 run 16) rebuilt the base on the same RTL and outline for late changes: its pins come from a fixed plan and equal release 1.1's (commit
@@ -28,9 +32,10 @@ Views
 ``make views-eco`` the revision's to ``build/eco/round2/views``, each from its
 final database. The LEF abstract and the three Liberty models of each revision
 are kept in the repository under ``views/base`` and ``views/eco``, and the
-sign-off checks that they equal the ones built from the databases. Release
-1.3's views are those at commit bb99fc4: run 18's, which run 19 built again
-byte-equal from an empty build folder (runs, run 19). Release 1.2's views are
+sign-off checks that they equal the ones built from the databases. The
+LEF and Liberty views of releases 1.3 and 1.4 are the same, those at commit
+bb99fc4: run 18's, which runs 19 and 20 built again byte-equal from an
+empty build folder. Release 1.2's views are
 those at commit 4142f55; the two releases' pins and outline are equal, so
 the LEF abstract is unchanged, and their timing models differ.
 
@@ -212,8 +217,8 @@ at the slow corner). The chip top balances on the figures without derates:
      - 0.439
      - 0.895
 
-The figures are the base's of release 1.3, from ``make check-insertion`` on
-run 20's database (latest and earliest, without derates) and from the
+The figures are the base's of release 1.4, from ``make check-insertion`` on
+run 21's database (run 20's) (latest and earliest, without derates) and from the
 views step and the sign-off's port skew check (mean), and are the same in
 the func and shift modes.
 
@@ -295,7 +300,8 @@ SRAM pins, and a round redraws only the nets whose pins it changed.
 Two rounds on run 19's base (release 1.3) resized 58 cells and added 9
 instances (3 hold delay cells and 6 antenna diodes), which is 67 of 75,147
 instances and 328.4 um2 of cell area. Round 2 is signed off (run 19,
-``SIGNOFF PASS stap_eco: 31 passed``, and 32 passed with ``--release``):
+``SIGNOFF PASS stap_eco: 31 passed``, and 32 passed with ``--release``;
+the same in run 21 for release 1.4):
 setup at 7.042 ns went from -0.174 ns on 26 endpoints (flow timing) on the
 base to +0.106 ns, hold at the fast corner is +0.047 ns, and the sign-off
 found the views in ``views/eco`` equal to the ones built from round 2's

@@ -223,3 +223,13 @@ figures that the sign-off's record check compares, written by
      - 0 (drc 3 of 3 on base, revision and metal-only change)
      - 1.30
      - 50.05% (base), 50.05% (round 2)
+   * - :doc:`21-release-1.4`
+     - 21f9221 (make signoff over run 20's build folder, and release runs)
+     - make signoff with the chip-top constraints one file a corner for propagated clocks: databases and views reused from run 20, six constraint files rewritten; SIGNOFF PASS for the base (30), the revision (31) and the metal-only change (30), own checks and budget pass, the models met against the constraints at every corner (setup +0.598 / +0.369 ns, hold +0.119 ns); release runs pass on both; release 1.4
+     - +0.137 / 0.0 (base)
+     - +0.106 / 0.0 (round 2)
+     - +0.049 (base), +0.047 (round 2)
+     - 0
+     - 0 (drc 3 of 3 on base, revision and metal-only change)
+     - 1.30
+     - 50.05% (base), 50.05% (round 2)

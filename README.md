@@ -14,47 +14,48 @@ timing ECO rounds.
 
 ## Status
 
-**Release 1.3 is commit bb99fc4.** It keeps release 1.2's frozen RTL,
-outline, pins and spare cells and sizes the clock tree to its loads: the tree
-builder gets its tree and leaf cells by name, levels that only pass the clock
-on are merged into the buffer above, and every clock buffer outside the
-trunk and taps is sized to its load in rounds on fresh estimates
-(specification, Clocks, gating and reset). The base's workload power falls
-from release 1.2's 62.77 mW to 52.68 mW (-16.1%), the clock network's from
-22.66 mW to 12.63 mW, and the revision's from 65.50 mW to 54.98 mW; `make
-power-breakdown` sums the sign-off's power table by group, tree stage,
-drive and unit. Run 19 (`runs/19-release-1.3.rst`) built everything from the
-committed files: one `make signoff SIGNOFF_JOBS=8` on a fresh clone of
-commit bb99fc4 with an empty build folder ended in `SIGNOFF PASS stap: 30
-passed`, `SIGNOFF PASS stap_eco: 31 passed` and `SIGNOFF PASS stap_metal:
-30 passed`, with every own check and the change budget passing, the views of
-both revisions byte-equal to the committed ones (run 18's) and
-`runs/signoff.csv` unchanged. `signoff run --release` on a second fresh
-clone of the same commit over the same build folder ended in `SIGNOFF PASS
-stap: 31 passed` and `SIGNOFF PASS stap_eco: 32 passed`, record and lock
-included. The final databases of run 19 (base, both rounds and the metal-only change)
-are byte-equal to run 18's (`runs/18-sized-tree-signoff.rst`), so the
-figures below are run 19's and run 18's alike, and the layout picture above
-is run 18's.
+**Release 1.4 is commit 21f9221.** It hands off release 1.3's layout,
+databases and views of both revisions unchanged, with the chip top's
+constraints one file a corner for a chip top that times the block with
+propagated clocks, so that the timing models' clock tree paths give the
+block's insertion (integration notes, Clocks and timing), and `make
+check-models`, which times each revision's models against its files in
+that mode at each corner: worst setup +0.598 ns (base) and +0.369 ns
+(revision) at the slow corner, worst hold +0.119 ns at the fast corner on
+both. The clock insertion check measures with the sign-off's derates, the
+revision's idle power check runs at 7.042 ns, and the specification's
+cancellation depth names the channel gains that it holds for. Run 21
+(`runs/21-release-1.4.rst`) is `make signoff SIGNOFF_JOBS=8` on a fresh
+clone of commit 21f9221 over run 20's build folder: make rewrote the six
+constraint files and reused every database by its content sums, the three
+sign-offs ended in `SIGNOFF PASS stap: 30 passed`, `SIGNOFF PASS stap_eco:
+31 passed` and `SIGNOFF PASS stap_metal: 30 passed`, every own check and
+the change budget passed, and `runs/signoff.csv` was left unchanged.
+`signoff run --release` on a second fresh clone of the same commit ended in
+`SIGNOFF PASS stap: 31 passed` and `SIGNOFF PASS stap_eco: 32 passed`,
+record and lock included.
 
-Run 20 (`runs/20-chip-top-constraints.rst`) built release 1.3 again with
-`make signoff SIGNOFF_JOBS=8` on a fresh clone of commit b5c1ad3 with an
-empty build folder on another machine: the three sign-offs passed as in run
-19 (30, 31 and 30 passed), every own check passed and the views of both
-revisions came out byte-equal to the committed ones. On run 20's databases
-the later commits then rebuilt the chip top's constraints, now one file for
-each corner with every port delay counted from the pin plus the block's mean
-clock arrival (integration notes, Clocks and timing), and ran the clock
-insertion check with the sign-off's derates (2.582 ns of 3.0 on both
-revisions) and the revision's idle power check at 7.042 ns (1.7% of full
-load). `make signoff` has not been run on the commit that holds these
-changes, and no release is declared from it.
+Run 20 (`runs/20-chip-top-constraints.rst`) built release 1.3's files from
+an empty build folder on this machine (`make signoff` on commit b5c1ad3,
+3 h 36 min), and no file that a flow stage, an ECO round or the metal-only
+change reads has changed since, so run 21's databases are run 20's. Those
+are byte-equal to run 18's and 19's (`runs/19-release-1.3.rst`), so the
+figures below are runs 18 to 21's alike, and the layout picture above is
+run 18's.
+
+**Release 1.3 is commit bb99fc4** (run 19, `runs/19-release-1.3.rst`): it
+sized the clock tree to its loads, which took the base's workload power
+from release 1.2's 62.77 mW to 52.68 mW (-16.1%), the clock network's from
+22.66 mW to 12.63 mW, and the revision's from 65.50 mW to 54.98 mW (`make
+power-breakdown` sums the sign-off's power table by group, tree stage,
+drive and unit). Its chip-top SDC counted port delays from the pin with
+ideal clocks; release 1.4's files replace it.
 
 The metal-only change is a proof of the procedure, not a revision for
 hand-off. From commit 9046039 a routing marker on a changed net leaves out
 the nearest spare cell of the change on that net and the change is chosen
-again (`eco/metal/attempts.sh`, up to four attempts); in run 19 the second
-attempt routed clean inside `make signoff`.
+again (`eco/metal/attempts.sh`, up to four attempts); in runs 19 to 21 the
+second attempt routed clean inside `make signoff`.
 
 **Release 1.2 is commit 4142f55** (run 16, `runs/16-release-1.2.rst`), with
 2,643 of its 2,693 clock buffers sg13g2_buf_16; **release 1.1 is commit 3e0aed2** (run
@@ -72,7 +73,7 @@ enable became a register beside its gate at commit 7f43d9d (called for by
 run 04's worst path, which ended on the chirp gate's enable pin).
 
 **The 136 MHz base is signed off** at 7.353 ns with +0.137 ns of setup
-slack (run 19). Its closing stage on the routed database (`flow/close.tcl`)
+slack (run 21). Its closing stage on the routed database (`flow/close.tcl`)
 found no failing endpoint at 7.353 ns in runs 18 and 19 and changed 15
 instances for an overloaded SRAM output, slew and hold; in release 1.1 it
 took the base from -0.018 ns to met (runs 11 and 13). **The 142 MHz revision is
@@ -83,11 +84,11 @@ tree, ports, pins and outline unchanged from the base.
 
 ### 136 MHz base
 
-Figures of release 1.3 from run 19's sign-off (`runs/19-signoff-base.txt`,
-`make signoff` on a fresh clone of commit bb99fc4 with an empty build
-folder, and `runs/19-release-base.txt`, the release run on the same commit)
-and own checks (`runs/19-make-signoff.txt`), unless a row names another
-run.
+Figures of release 1.4 from run 21's sign-off (`runs/21-signoff-base.txt`,
+`make signoff` on a fresh clone of commit 21f9221 over run 20's build
+folder, and `runs/21-release-base.txt`, the release run on the same commit)
+and own checks (`runs/21-make-signoff.txt`, `runs/21-models.txt`), unless a
+row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -103,7 +104,7 @@ run.
 | pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
 | setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.137 ns (func), +4.743 ns (shift) | `signoff` slack |
 | hold, every corner and mode | WNS >= 0 | +0.049 ns (fast corner) | `signoff` slack |
-| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.582 ns at most (root 0.395, middle 1.269, local 0.917 at the latest sink); 2.459 ns without derates (run 20) | `make check-insertion` |
+| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.582 ns at most (root 0.395, middle 1.269, local 0.917 at the latest sink); 2.459 ns without derates | `make check-insertion` |
 | port register skew | within 0.5 ns of the mean | 0.290 ns at the slow corner | `signoff` clocks |
 | clock-pin slew, typical corner | at most 150 ps | 104.5 ps | `signoff` clocks |
 | slew, capacitance, fanout | Liberty's limits | met (slew 0.527 of 0.595 ns at an SRAM input, 267.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
@@ -115,18 +116,18 @@ run.
 | no unknown control output after reset | none | 0 unknowns | `make check-four-state` |
 | TopMetal2 shapes | none | 0 shapes | `make check-topmetal2` |
 | die area | at most 4.705 mm2 | 4.704 mm2 | `signoff` goals |
-| DRC, LVS | clean | clean (drc 3 of 3 in 3,236 s with the extra rules, and in 944 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
+| DRC, LVS | clean | clean (drc 3 of 3 in 2,961 s with the extra rules, and in 868 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | LEF and three Liberty models in `views/base`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.598 ns (slow, out_data), worst hold +0.119 ns (fast, cfg_ack) (run 20's views) | `make check-models` |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 19 |
+| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.598 ns (slow, out_data), worst hold +0.119 ns (fast, cfg_ack) | `make check-models` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 21 |
 
 ### 142 MHz revision
 
-Figures of release 1.3 from run 19's sign-off (`runs/19-signoff-eco.txt`,
-`make signoff` on a fresh clone of commit bb99fc4 with an empty build
-folder, and `runs/19-release-eco.txt`, the release run on the same commit)
-and own checks (`runs/19-make-signoff.txt`) on ECO round 2 of run 19,
-unless a row names another run.
+Figures of release 1.4 from run 21's sign-off (`runs/21-signoff-eco.txt`,
+`make signoff` on a fresh clone of commit 21f9221 over run 20's build
+folder, and `runs/21-release-eco.txt`, the release run on the same commit)
+and own checks (`runs/21-make-signoff.txt`, `runs/21-models.txt`) on ECO
+round 2, unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -138,18 +139,18 @@ unless a row names another run.
 | frozen logic, clock tree, ports, pins, outline | unchanged | unchanged (frozen 6 of 6) | `signoff` frozen |
 | pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, on the synthesized and on round 2's netlist (clk at design.json's 7.353 ns; the simulation has no cell delays) | `signoff` bench, gatesim |
-| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.582 ns at most; 2.459 ns without derates (run 20) | `make check-insertion` |
+| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.582 ns at most; 2.459 ns without derates | `make check-insertion` |
 | port register skew | within 0.5 ns of the mean | 0.289 ns at the slow corner | `signoff` clocks |
 | clock-pin slew, typical corner | at most 150 ps | 116.9 ps | `signoff` clocks |
 | slew, capacitance, fanout | Liberty's limits | met (slew 0.527 of 0.595 ns at an SRAM input, 267.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
 | power, workload at 7.042 ns, typical corner | release 1.3's goal: at most 55.67 mW, 15% below release 1.2's 65.50 mW | 54.98 mW (-16.1%), 45.8 mA; clock network 13.19 mW | `signoff` power, goals; `make power-breakdown` |
-| idle power, clk at 7.042 ns | at most 15% of full load | 1.248 mW, 1.7% of 71.44 mW at full load (run 20) | `make check-idle-power` |
+| idle power, clk at 7.042 ns | at most 15% of full load | 1.248 mW, 1.7% of 71.44 mW at full load | `make check-idle-power` |
 | static IR drop | at most 3% per rail | 0.13% (1.58 mV) on VDD | `signoff` ir |
 | utilization, scan, TopMetal2 | as for the base | 50.05%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
-| DRC, LVS | clean | clean (drc 3 of 3 in 2,828 s with the extra rules, and in 785 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
+| DRC, LVS | clean | clean (drc 3 of 3 in 3,305 s with the extra rules, and in 933 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | round 2's LEF and three Liberty models in `views/eco`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.369 ns (slow, out_data), worst hold +0.119 ns (fast, cfg_ack) (run 20's views) | `make check-models` |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 19 |
+| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.369 ns (slow, out_data), worst hold +0.119 ns (fast, cfg_ack) | `make check-models` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 21 |
 
 The power bounds are release 1.3's goals, 15% below release 1.2's figures,
 written as `[[goal]]` entries of `signoff/stap.toml` and
@@ -176,22 +177,29 @@ within a stated boundary), the pin plan and its comparison
 the spare cells (`flow/spares.tcl`), SRAM nets kept through later routing
 sessions (`clear_gcell_rows`), the metal-only change (`eco/metal`,
 `metal.mk`), the clock tree sized to its loads with its power breakdown
-(`make power-breakdown`), and the sign-off and release of both revisions
-from one `make signoff` on an empty build folder (run 19, release 1.3; run
-16, release 1.2), recorded in `runs/signoff.csv`.
+(`make power-breakdown`), the chip top's constraints one file a corner with
+the models timed against them (`make check-models`), and the sign-off and
+release of both revisions from one `make signoff` (run 21 over run 20's
+build folder, release 1.4; run 19, release 1.3, and run 16, release 1.2,
+from an empty build folder), recorded in `runs/signoff.csv`.
 
 Open, and weaknesses:
 
-- `make signoff` has not been run on the commit that writes the chip top's
-  constraints one corner a file and checks the insertion with derates and
-  the revision's idle power at 7.042 ns. Those steps ran alone on run 20's
-  databases with that commit's scripts (`runs/20-chip-top-constraints.rst`).
+- Release 1.4's run 21 reused run 20's build folder rather than an empty
+  one; run 20 built it from empty on commit b5c1ad3, whose flow, round and
+  metal-only change inputs equal release 1.4's.
 - `make check-models` times each revision's timing models against its chip
   top constraints with the block alone, every port tied to a chip pin, so
   no wire or cell of the chip top is in its paths. The files' line
   `current_design stap_top` is ignored there with a warning, since the top
   of that netlist is not the block.
-
+- The specification's cancellation depth is stated for a reference channel
+  at most 3 dB below the strongest channel and no channel more than 12 dB
+  below it. With a weaker reference the weights' walk along the directions
+  that only the noise fixes is measured against less reference power, and
+  the depth is not promised. No testbench run has a reference channel
+  weaker than the others, and the arithmetic for such gains was not run
+  here.
 - The metal-only change of commit c058910 failed on run 17's and run 18's
   bases with two shorts where the spare inverter `spare_05_inv_1` has its
   output pin under a held clock wire on Metal2. From commit 9046039 a
