@@ -218,7 +218,7 @@ at the slow corner). The chip top balances on the figures without derates:
      - 0.895
 
 The figures are the base's of release 1.4, from ``make check-insertion`` on
-run 21's database (run 20's) (latest and earliest, without derates) and from the
+run 21's database, which is run 20's (latest and earliest, without derates), and from the
 views step and the sign-off's port skew check (mean), and are the same in
 the func and shift modes.
 
@@ -258,12 +258,10 @@ Doppler block at that arrival, or meet the timing models' arcs as they
 stand.
 
 ``stap_top_slow.sdc``, ``stap_top_typ.sdc`` and ``stap_top_fast.sdc`` state
-the budgets for the chip top, which times the block with propagated clocks,
-so that the timing models' clock tree paths give its insertion, and each
+the budgets for the chip top in that mode, with propagated clocks, and each
 port delay in them counts from the clock at the pin. ``make check-models``
 times each revision's models against its files in that mode at each corner.
-Each is written from the functional
-constraints with its corner's mean arrival added to every input delay and
+Each file is written from the functional constraints with its corner's mean arrival added to every input delay and
 taken from every output delay. At the slow corner of the base, in_data
 therefore takes 5.437 ns as its maximum and 2.128 ns as its minimum input
 delay, and out_data 0.813 ns as its maximum and -2.128 ns as its minimum
