@@ -55,7 +55,7 @@ define content_sum
 endef
 
 $(OUT)/sums/1_synth.sum: FORCE
-	$(call inputs_sum,$(DESIGN_FILES) design.json flow/synth.tcl flow/config.tcl)
+	$(call inputs_sum,$(DESIGN_FILES) flow/synth.tcl flow/config.tcl)
 
 $(OUT)/1_synth.v: $(OUT)/sums/1_synth.sum
 	$(call stage,yosys -c flow/synth.tcl,1_synth)
@@ -103,7 +103,7 @@ $(OUT)/4_cts.odb: $(OUT)/sums/4_cts.sum $(OUT)/3_3_detail_place.odb
 	$(call stage,$(OPENROAD) flow/cts.tcl,4_cts)
 
 $(OUT)/sums/5_1_global_route.sum: FORCE
-	$(call inputs_sum,flow/global_route.tcl)
+	$(call inputs_sum,flow/global_route.tcl flow/reroute.tcl)
 
 $(OUT)/5_1_global_route.odb: $(OUT)/sums/5_1_global_route.sum $(OUT)/4_cts.odb
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_global_route)
