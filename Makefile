@@ -212,20 +212,22 @@ ci:
 
 # the whole sign-off from a clean build folder: the base layout to GDS and its views, the timing ECO
 # rounds and theirs, the sign-off command on both revisions with its record, every own check on both
-# final databases and the change budget, and the metal-only change on the base with its own sign-off,
-# each ending in one summary line
+# final databases and the change budget, the metal-only change on the base with its own sign-off, and
+# the antenna check on each of the three GDS files as soon as it is written, each ending in one summary
+# line
 # the three sign-offs run one after another, because each writes runs/signoff.csv (--record) and
 # three of them beside two DRC runs once took 45 of the machine's 47 GB; the rounds and the metal
 # change are built while the base is signed off, and memory is sampled through the whole run
 SIGNOFF_JOBS ?= 8
 ECO_CHECKS := build/checks-eco
+METAL_CHECKS := build/checks-metal
 MEMORY_LOG := $(LOGS)/signoff_memory.log
 # four-state simulates the synthesized netlist, which the rounds leave as it is; expanded when
 # used, since checks.mk, which lists the checks, is read after this line
 OWN_CHECKS_ECO = $(filter-out check-four-state,$(OWN_CHECKS))
 .PHONY: signoff
 signoff:
-	@mkdir -p $(LOGS) $(CHECKS) $(ECO_CHECKS)
+	@mkdir -p $(LOGS) $(CHECKS) $(ECO_CHECKS) $(METAL_CHECKS)
 	@rm -f $(MEMORY_LOG)
 	@{ while :; do echo "$$(date -u +%FT%TZ) $$(awk '/^MemTotal/ { total = $$2 } /^MemAvailable/ { free = $$2 } \
 		/^SwapTotal/ { swap = $$2 } /^SwapFree/ { swap -= $$2 } END { printf "%.1f %.1f", (total - free) / 1048576, swap / 1048576 }' /proc/meminfo)" \
@@ -234,6 +236,8 @@ signoff:
 	if $(MAKE) --no-print-directory gds views > $(LOGS)/signoff_flow.log 2>&1; then echo "flow: $(OUT)/6_final.gds written"; \
 	else tail -5 $(LOGS)/signoff_flow.log; echo "flow: FAIL, see $(LOGS)/signoff_flow.log"; exit 1; fi; \
 	signoff run signoff/stap.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_run.log 2>&1 & base_job=$$!; \
+	$(MAKE) --no-print-directory check-antenna > $(CHECKS)/check-antenna.log 2>&1 & antenna_base_job=$$!; antenna_eco_job=; antenna_metal_job=; \
+	antenna_base_log=$(CHECKS)/check-antenna.log; antenna_eco_log=$(ECO_CHECKS)/check-antenna.log; antenna_metal_log=$(METAL_CHECKS)/check-antenna.log; \
 	$(MAKE) --no-print-directory $(ECO_OUT)/6_final.gds eco-timing views-eco > $(LOGS)/signoff_eco.log 2>&1 & eco_job=$$!; \
 	$(MAKE) --no-print-directory metal > $(LOGS)/signoff_metal.log 2>&1 & metal_job=$$!; \
 	for check in $(OWN_CHECKS); do \
@@ -241,6 +245,7 @@ signoff:
 		echo "$$check base: $$result, $$(grep -v '^make' $(CHECKS)/$$check.log | tail -1)"; \
 	done; \
 	if wait $$eco_job; then eco_built=1; echo "eco: $(ECO_OUT)/6_final.gds written"; \
+		$(MAKE) --no-print-directory check-antenna OUT=$(ECO_OUT) CHECKS=$(ECO_CHECKS) > $(ECO_CHECKS)/check-antenna.log 2>&1 & antenna_eco_job=$$!; \
 	else eco_built=0; status=1; tail -5 $(LOGS)/signoff_eco.log; echo "eco: FAIL, see $(LOGS)/signoff_eco.log"; fi; \
 	if $(MAKE) --no-print-directory eco-budget > $(ECO_CHECKS)/eco-budget.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	echo "eco-budget: $$result, $$(tail -1 $(ECO_CHECKS)/eco-budget.log)"; \
@@ -249,7 +254,9 @@ signoff:
 		if $(MAKE) --no-print-directory $$check OUT=$(ECO_OUT) CHECKS=$(ECO_CHECKS) > $(ECO_CHECKS)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 		echo "$$check eco: $$result, $$(grep -v '^make' $(ECO_CHECKS)/$$check.log | tail -1)"; \
 	done; \
-	if wait $$metal_job; then metal_built=1; else metal_built=0; status=1; echo "metal-only change: FAIL, see $(LOGS)/signoff_metal.log"; fi; \
+	if wait $$metal_job; then metal_built=1; \
+		$(MAKE) --no-print-directory check-antenna OUT=$(METAL_DIR) CHECKS=$(METAL_CHECKS) > $(METAL_CHECKS)/check-antenna.log 2>&1 & antenna_metal_job=$$!; \
+	else metal_built=0; status=1; echo "metal-only change: FAIL, see $(LOGS)/signoff_metal.log"; fi; \
 	wait $$base_job || status=1; \
 	echo "signoff stap: $$(tail -1 $(LOGS)/signoff_run.log)"; \
 	if [ $$eco_built = 1 ]; then \
@@ -260,6 +267,12 @@ signoff:
 		signoff run signoff/stap_metal.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_metal_run.log 2>&1 || status=1; \
 		echo "signoff stap_metal: $$(tail -1 $(LOGS)/signoff_metal_run.log)"; \
 	else echo "signoff stap_metal: not run, the metal-only change failed"; fi; \
+	for revision in base eco metal; do \
+		eval job=\$$antenna_$${revision}_job log=\$$antenna_$${revision}_log; \
+		if [ -z "$$job" ]; then echo "check-antenna $$revision: FAIL, not run, its GDS was not built"; status=1; \
+		elif wait $$job; then echo "check-antenna $$revision: PASS, $$(grep -v '^make' $$log | tail -1)"; \
+		else echo "check-antenna $$revision: FAIL, $$(grep -v '^make' $$log | tail -1)"; status=1; fi; \
+	done; \
 	awk 'NF == 3 { if ($$2 > peak) { peak = $$2; at = $$1 } if ($$3 > swap) swap = $$3; samples++ } \
 		END { if (!samples) { print "memory: FAIL, no sample"; exit 1 } \
 		printf "memory: peak %.1f GB in use at %s, swap at most %.1f GB, %d samples every 20 s\n", peak, at, swap, samples }' $(MEMORY_LOG) || status=1; \

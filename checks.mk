@@ -1,11 +1,11 @@
 CHECKS := build/checks
 OWN_CHECKS := check-scan check-insertion check-four-state check-utilization check-idle-power check-topmetal2 check-pins \
 	check-models
-.PHONY: checks ir-sources power-breakdown $(OWN_CHECKS)
+.PHONY: checks ir-sources power-breakdown check-antenna $(OWN_CHECKS)
 
 # make -k checks runs every one; they judge the final database unless ODB is given on the command line
 checks: $(OWN_CHECKS)
-$(OWN_CHECKS) ir-sources power-breakdown: ODB := 6_final.odb
+$(OWN_CHECKS) check-antenna ir-sources power-breakdown: ODB := 6_final.odb
 
 CHECK_THREADS := 3
 CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -147,3 +147,22 @@ ir-sources:
 	@CHECK_ODB=$(OUT)/$(ODB) SOURCES=$(IR_SOURCES) $(OPENROAD) scripts/ir_sources.tcl > $(CHECKS)/ir_sources.log 2>&1 || \
 		{ tail -3 $(CHECKS)/ir_sources.log; exit 1; }
 	@grep 'feed points' $(CHECKS)/ir_sources.log
+
+# antennas in the merged GDS, with the macros' own metal and gates, by a copy of the kit's deck in
+# which a driver or diode protects a gate only from the metal that joins it; the kit's deck counts a
+# diode joined on any layer, which passes SRAM nets that break the rule on lower metal
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+check-antenna: ANTENNA_DIR = $(CHECKS)/antenna
+check-antenna:
+	@mkdir -p $(ANTENNA_DIR)
+	@test -f $(OUT)/$(GDS) || { echo "$(OUT)/$(GDS) is missing"; exit 1; }
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@test "$$(grep -c -e "put('has_diode', 0)" -e '"d" => diode, var =>' -e 'area(d) > 0.16 ? 0 : area(#{var})' \
+		-e "^script_dir = '" $(ANTENNA_DIR)/strict.drc)" = 4 || { echo "antenna: FAIL, the kit's deck no longer takes the four edits"; exit 1; }
+	@rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	@timeout 7200 klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(OUT)/$(GDS) -rd topcell=stap_top \
+		-rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1 || \
+		{ tail -3 $(ANTENNA_DIR)/klayout.log; echo "antenna: FAIL, the deck did not finish"; exit 1; }
+	@python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/result.txt; exit $${PIPESTATUS[0]}

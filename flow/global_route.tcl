@@ -1,10 +1,14 @@
 source flow/load.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
 load_stage 4_cts.odb
 set_dont_use $dont_use
 
 # the tree's legalizations can push interface flops out of their channels
 hold_channels
+
+# diodes at the SRAM pins ahead of the first route
+legalize_changes [layout_snapshot]
 
 # layers and capacity, with Metal2 kept light because the cells' pins crowd it
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]

@@ -52,8 +52,91 @@ proc changed_nets {snapshot} {
     return [dict keys $changed]
 }
 
-# new and changed cells onto legal sites, with the interface flops kept in their channels
+# a diode beside every SRAM input and beside every gate that an SRAM output drives
+# the SRAM abstracts leave out the macros' own wire and their drivers, which the top's routes join only
+# on upper metal, so check_antennas passes nets that break the rule in the merged GDS. Tie nets are
+# left out, since their driver is joined on Metal1 and their wire is a few microns long.
+proc macro_pin_diodes {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_cell]
+    set reach [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
+    set row [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                if {[macro_pin_tied $net]} continue
+                lassign [$iterm getAvgXY] ok x y
+                if {$y < ([$box yMin] + [$box yMax]) / 2} {
+                    set y [expr {[$box yMin] - $halo - $row}]
+                } else {
+                    set y [expr {[$box yMax] + $halo}]
+                }
+                lappend pins [list $iterm $net $x $y]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach sink [$net getITerms] {
+                    set cell [$sink getInst]
+                    if {![$sink isInputSignal] || [[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq $::antenna_cell} continue
+                    lassign [$sink getAvgXY] ok x y
+                    lappend pins [list $sink $net $x $y]
+                }
+            }
+        }
+    }
+    set diodes {}
+    foreach entry $pins {
+        lassign $entry iterm net x y
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set covered 0
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] ne $::antenna_cell} continue
+            lassign [$other getAvgXY] ok diode_x diode_y
+            if {abs($diode_x - $pin_x) + abs($diode_y - $pin_y) <= $reach} { set covered 1; break }
+        }
+        if {$covered} continue
+        set name [regsub -all {[^A-Za-z0-9_]+} "macro_diode_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]
+        set base $name
+        for {set copy 2} {[$block findInst $name] ne "NULL"} {incr copy} { set name ${base}_$copy }
+        set diode [odb::dbInst_create $block $master $name]
+        $diode setLocation [expr {max([[$block getCoreArea] xMin], $x)}] [expr {max([[$block getCoreArea] yMin], $y)}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend diodes [list $diode $iterm]
+    }
+    puts "macro pin diodes: [llength $diodes] added"
+    return $diodes
+}
+
+# an SRAM input held by a tie cell
+proc macro_pin_tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# the furthest diode from its pin after legalization, in um
+proc macro_diode_reach {diodes} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set worst 0.0
+    foreach entry $diodes {
+        lassign $entry diode iterm
+        lassign [[$diode findITerm A] getAvgXY] ok x0 y0
+        lassign [$iterm getAvgXY] ok x1 y1
+        set worst [expr {max($worst, (abs($x0 - $x1) + abs($y0 - $y1)) / double($units))}]
+    }
+    puts [format "macro pin diodes: furthest %.1f um from its pin" $worst]
+}
+
+# new and changed cells onto legal sites, with the interface flops kept in their channels, and the
+# SRAM pins' diodes added where repair gave an SRAM a new driver or an SRAM output a new gate
 proc legalize_changes {snapshot} {
+    set diodes [macro_pin_diodes]
     set changed [changed_insts $snapshot]
     puts "[llength $changed] instances new, resized or moved"
     set placed [lsearch -all -inline -exact -index 1 [lmap inst [[ord::get_db_block] getInsts] { list $inst [$inst getPlacementStatus] }] PLACED]
@@ -63,6 +146,7 @@ proc legalize_changes {snapshot} {
         legalize_near $changed 10.0
     }
     hold_channels
+    macro_diode_reach $diodes
 }
 
 # the given cells onto legal sites, with the placed cells within distance (um) of one of them free to
