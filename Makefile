@@ -186,7 +186,8 @@ image:
 clean-flow:
 	rm -rf $(OUT)/*.odb $(OUT)/*.v $(OUT)/reports $(LOGS)
 
-# the landing checks: model, bench, mutants and coverage beside the flow through global placement
+# the landing checks: model, bench, mutants, coverage and the other rotator sizes beside the flow
+# through global placement
 test-model:
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py --check
@@ -199,15 +200,36 @@ test-signoff:
 survivors:
 	FORMAL_DIR=build/formal tests/formal/run.sh
 
+# the bench on copies of the RTL built with the other rotator sizes, side by side, each against
+# vectors that the model writes for it. ROT_MULTS_PATCH applies a change to every copy to show that
+# a broken rotator fails.
+ROT_MULTS_DIR ?= build/rot_mults
+ROT_MULTS_VALUES ?= 5 6
+ROT_MULTS_PATCH ?=
+.PHONY: test-rot-mults
+test-rot-mults:
+	@if [ -z "$(strip $(ROT_MULTS_VALUES))" ]; then echo "rot_mults: FAIL, no ROT_MULTS value given"; exit 1; fi; \
+	mkdir -p $(ROT_MULTS_DIR); status=0; jobs=""; \
+	for value in $(ROT_MULTS_VALUES); do \
+		ROT_MULTS_PATCH="$(ROT_MULTS_PATCH)" tests/rot_mults/run.sh $$value $(ROT_MULTS_DIR)/$$value > $(ROT_MULTS_DIR)/$$value.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for value in $(ROT_MULTS_VALUES); do cat $(ROT_MULTS_DIR)/$$value.log; done; \
+	if [ $$status = 0 ]; then echo "rot_mults: PASS for ROT_MULTS $(strip $(ROT_MULTS_VALUES))"; \
+	else echo "rot_mults: FAIL, see the lines above"; fi; \
+	exit $$status
+
 ci:
 	@mkdir -p build; status=0; \
 	$(MAKE) --no-print-directory test-signoff > build/ci-signoff.log 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory survivors > build/ci-survivors.log 2>&1 & survivors_job=$$!; \
+	$(MAKE) --no-print-directory test-rot-mults > build/ci-rot-mults.log 2>&1 & rot_mults_job=$$!; \
 	$(MAKE) --no-print-directory test-model || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$signoff_job || status=1; \
 	wait $$survivors_job || status=1; \
-	cat build/ci-signoff.log build/ci-survivors.log; \
+	wait $$rot_mults_job || status=1; \
+	cat build/ci-signoff.log build/ci-survivors.log build/ci-rot-mults.log; \
 	exit $$status
 
 # the whole sign-off from a clean build folder: the base layout to GDS and its views, the timing ECO

@@ -80,10 +80,12 @@ def sequence(samples):
 
 
 class Case:
+    rot_mults = None
+
     def __init__(self, name, seed, gaps=False):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.model = model.Stap(gaps=gaps)
+        self.model = model.Stap(rot_mults=Case.rot_mults, gaps=gaps)
         self.stim = []
         self.expected = []
         self.counts = {"chirps": 0, "samples": 0, "writes": 0, "reads": 0, "outputs": 0, "resets": 0}
@@ -641,33 +643,45 @@ def main():
     parser = argparse.ArgumentParser(description="write the testbench vectors into tests/cases")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
     parser.add_argument("--only", nargs="*", help="case names")
+    parser.add_argument("--rot-mults", type=int, choices=(4, 5, 6),
+                        help="ROT_MULTS of the build, instead of the value in rtl/stap_pkg.sv")
+    parser.add_argument("--out", help="folder for the files, instead of tests/cases")
     args = parser.parse_args()
+
+    names = [build.__name__[len("case_"):] for build in CASES]
+    unknown = sorted(set(args.only or ()) - set(names))
+    if unknown:
+        print("no such case: " + " ".join(unknown))
+        return 1
+
+    rot_mults = model.read_rot_mults() if args.rot_mults is None else args.rot_mults
+    Case.rot_mults = rot_mults
+    folder = args.out or CASES_DIR
 
     files = {}
     cases = []
-    for build in CASES:
-        case = build()
-        if args.only and case.name not in args.only:
+    for name, build in zip(names, CASES):
+        if args.only and name not in args.only:
             continue
+        case = build()
         sanity(case)
         cases.append(case)
         stim, expected = render(case)
         files[f"{case.name}.stim"] = stim
         files[f"{case.name}.exp"] = expected
 
-    rot_mults = model.read_rot_mults()
     if not args.only:
         files["README.rst"] = readme(cases, rot_mults, model.train_max_for(rot_mults))
 
     differences = []
     for file_name, text in files.items():
-        path = os.path.join(CASES_DIR, file_name)
+        path = os.path.join(folder, file_name)
         if args.check:
             current = open(path).read() if os.path.exists(path) else None
             if current != text:
                 differences.append(file_name)
         else:
-            os.makedirs(CASES_DIR, exist_ok=True)
+            os.makedirs(folder, exist_ok=True)
             with open(path, "w") as handle:
                 handle.write(text)
 
