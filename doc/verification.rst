@@ -406,7 +406,8 @@ Checks on the layout
 
 Short scripts of the project cover what the sign-off command does not
 measure. ``make -k checks`` runs them on ``build/flow/6_final.odb`` and the
-GDS and views beside it, and each was seen to fail on a bad input made for it.
+GDS and views beside it (``check-antenna`` runs on its own), and each was
+seen to fail on a bad input made for it.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +461,16 @@ GDS and views beside it, and each was seen to fail on a bad input made for it.
        clock tree paths: base, slow corner, setup -0.245 ns at out_ready and
        hold -0.352 ns at cfg_ack; hold misses at cfg_ack at the typical and
        fast corners too
+   * - check-antenna
+     - the kit's antenna deck on the GDS, macros included, in a copy made
+       at run time in which a driver or diode protects a gate only from the
+       metal that joins it. A cumulative metal ratio over 200 fails, except
+       that one up to 220 stands and is listed, and a via ratio over 20 or
+       any other item fails. ``make signoff`` runs it on the base, revision
+       and metal-only GDS
+     - one gate of 0.065 um2 joined to a Metal2 plate of 10 x 10 um without
+       a diode (``tests/antenna/gate_plate.py``): ratio 1540.9, fails; with
+       a 3.673 um plate, ratio 210.0, stands; with a diode, passes
 
 The four-state run uses the synthesized netlist because Icarus does not
 elaborate the RTL's constant functions and assignment patterns. The power

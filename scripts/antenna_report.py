@@ -72,9 +72,10 @@ def main():
             place = "-" if where is None else f"({where[0]:.2f}, {where[1]:.2f})"
             print(f"{label}\t{category}\t{shown}\tgate at {place}")
 
-    worst = max((ratio for _, ratio, _ in failing + standing if ratio is not None), default=0.0)
+    worst = max((ratio for _, ratio, _ in failing + standing if ratio is not None), default=None)
     summary = (f"{len(failing)} gates over the limits (metal {args.metal_limit:g}, up to {args.stand:g} standing; "
-               f"vias {args.via_limit:g}), {len(standing)} standing, {len(unread)} other items, worst metal or via ratio {worst:.1f}")
+               f"vias {args.via_limit:g}), {len(standing)} standing, {len(unread)} other items")
+    summary += ", no gate reaches a limit" if worst is None else f", worst ratio {worst:.1f}"
     if failing or unread:
         print(f"antenna: FAIL, {summary}")
         return 1
