@@ -151,6 +151,7 @@ ir-sources:
 # antennas in the merged GDS, with the macros' own metal and gates, by a copy of the kit's deck in
 # which a driver or diode protects a gate only from the metal that joins it; the kit's deck counts a
 # diode joined on any layer, which passes SRAM nets that break the rule on lower metal
+# paths go to klayout whole, since it takes a relative report path from the input's folder
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
 check-antenna: ANTENNA_DIR = $(CHECKS)/antenna
@@ -162,7 +163,7 @@ check-antenna:
 	@test "$$(grep -c -e "put('has_diode', 0)" -e '"d" => diode, var =>' -e 'area(d) > 0.16 ? 0 : area(#{var})' \
 		-e "^script_dir = '" $(ANTENNA_DIR)/strict.drc)" = 4 || { echo "antenna: FAIL, the kit's deck no longer takes the four edits"; exit 1; }
 	@rm -f $(ANTENNA_DIR)/antenna.lyrdb
-	@timeout 7200 klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(OUT)/$(GDS) -rd topcell=stap_top \
-		-rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1 || \
+	@timeout 7200 klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(OUT)/$(GDS)) -rd topcell=stap_top \
+		-rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1 || \
 		{ tail -3 $(ANTENNA_DIR)/klayout.log; echo "antenna: FAIL, the deck did not finish"; exit 1; }
 	@python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/result.txt; exit $${PIPESTATUS[0]}

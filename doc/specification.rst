@@ -941,6 +941,14 @@ clocks, resets, scan pins and test_mode are on the south edge, with clk at
 its middle. Signals route on Metal2 to Metal5, with Metal1 left to the cells'
 pins and rails.
 
+Every SRAM input that no tie cell drives, and every gate that an SRAM output
+drives, has an antenna diode (sg13g2_antennanp) placed beside it before
+global routing, and a later repair that gives such a pin a new net adds one.
+The SRAM abstracts leave out the macros' own wire and their drivers, so the
+router's antenna check passes nets into the SRAMs that break the kit's rule
+in the merged GDS. ``make check-antenna`` measures the merged GDS with the
+macros' own metal and gates.
+
 From release 1.2 the pins are not placed by the pin placer, which follows the
 netlist. Each signal pin's edge, layer, position and size come from a pin
 plan (``constraints/pins.tsv``), written by ``scripts/pin_plan.py`` from

@@ -319,7 +319,8 @@ Make `build` a link to a folder outside the checkout (for example under
 It runs the model's unit tests and checks the committed vectors against the
 model, runs the survivor proofs (`make survivors`), runs
 `signoff run signoff/stap.toml --only lock,design,bench,mutants,coverage`,
-and runs the flow through global placement followed by its constraint, macro and supply checks
+runs the bench's twelve runs on copies of the RTL with ROT_MULTS at 5 and 6
+against the model's vectors for each (`make test-rot-mults`), and runs the flow through global placement followed by its constraint, macro and supply checks
 (`flow/check.tcl`), the floorplan and scan check
 (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed
 database. Other targets: `make flow` (to detailed placement), `make gds` (to
@@ -341,7 +342,7 @@ base's (`build/eco/round1` and `round2`), with their timing and change budget
 views (reusing each stage whose inputs' content is unchanged), runs the ECO
 rounds, their views and the metal-only change while `signoff run --record`
 signs off `signoff/stap.toml`, runs the own checks on both final databases
-and the change budget, then signs off `signoff/stap_eco.toml` and
+and the change budget and `make check-antenna` on all three GDS files, then signs off `signoff/stap_eco.toml` and
 `signoff/stap_metal.toml` with `--record`, one after the other, and prints
 one line for each and the memory peak (3 h 30 min at `SIGNOFF_JOBS=8` from
 an empty build folder in run 19). `make power-breakdown` sums the base's
@@ -351,7 +352,9 @@ fails when the table does not parse or its total is more than 1% from the
 sign-off's figure. `make metal` runs the metal-only change alone (`build/metal`), `make
 check-pins` compares a built abstract's pins with release 1.1's, `make
 check-models` times the views' timing models against the chip top's
-constraints with propagated clocks at each corner, and
+constraints with propagated clocks at each corner, `make check-antenna` runs the kit's antenna deck on a GDS
+(`OUT=build/eco/round2` or `OUT=build/metal` for the others) with a driver
+or diode counted only from the metal that joins it, and
 `scripts/redrawn_nets.py START PLACED [FINAL]` counts the nets that a
 closing stage or round redrew.
 
