@@ -7,14 +7,17 @@ which timing ECO rounds make from the base's routed database without a change
 of function and which is signed off too. Both have the same outline, pins,
 macros, power grid, clock gates and clock tree structure, so the chip top
 places either one in the same slot. The databases described here are
-release 1.4's (commit 21f9221), which are release 1.3's (commit bb99fc4):
-run 19 built them by one ``make signoff`` from an empty build folder,
-byte-equal to run 18's, run 20 built them so again on commit b5c1ad3, and
-run 21 signed them off on commit 21f9221 over run 20's build folder and
-released both revisions with ``signoff run --release``. Release 1.4 adds
-the chip-top constraints one file a corner and the check of the timing
-models against them (Clocks and timing). Release 1.3 keeps release 1.2's RTL,
-outline, pins and spare cells and sizes the clock tree's buffers to their
+release 1.5's (commit 7d921c6), built by run 22 from an empty build folder
+and signed off by ``make signoff`` on commit 66e99a0 over it, and released
+with ``signoff run --release``. Release 1.5 keeps the RTL, outline, pins and
+floorplan and adds an antenna diode beside every SRAM input that no tie
+cell drives and beside every gate that an SRAM output drives, because
+release 1.4's GDS broke the antenna rule on SRAM address nets that the
+router's check could not see. Its LEF abstracts equal release 1.4's and its
+timing models are new. Release 1.4 (commit 21f9221, run 21) kept release
+1.3's layout and added the chip-top constraints one file a corner and the
+check of the timing models against them (Clocks and timing). Release 1.3
+(commit bb99fc4, run 19) sized the clock tree's buffers to their
 loads, which lowers the workload power by 16%. Release 1.2 (commit 4142f55,
 run 16) rebuilt the base on the same RTL and outline for late changes: its pins come from a fixed plan and equal release 1.1's (commit
 3e0aed2, run 14), it holds spare cells for changes in the metal layers only,
@@ -33,11 +36,9 @@ Views
 final database. The LEF abstract and the three Liberty models of each revision
 are kept in the repository under ``views/base`` and ``views/eco``, and the
 sign-off checks that they equal the ones built from the databases. The
-LEF and Liberty views of releases 1.3 and 1.4 are the same, those at commit
-bb99fc4: run 18's, which runs 19 and 20 built again byte-equal from an
-empty build folder. Release 1.2's views are
-those at commit 4142f55; the two releases' pins and outline are equal, so
-the LEF abstract is unchanged, and their timing models differ.
+views of release 1.5 are those at commit 66e99a0, built in run 22. Its LEF
+abstracts are byte-equal to those of releases 1.1 to 1.4, and its timing
+models differ from release 1.4's, whose views were those at commit bb99fc4.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +110,9 @@ above the die's south edge and every 150 um from there. The block's static
 IR drop is measured with the supply fed only where those straps cross the
 TopMetal1 pins of their net (``signoff/stap.sources.toml``, written by
 ``make ir-sources`` from a database of the frozen outline). Fed so, the
-block's static drop in run 19 (release 1.3) was 0.13% on VDD (1.52 mV) and
-0.08% on VSS (0.92 mV) for the base, and 0.13% on VDD (1.58 mV) and 0.08% on
-VSS (0.96 mV) for the revision (0.19% on VDD in release 1.2, run 16). A chip top
+block's static drop in run 22 (release 1.5) was 0.13% on VDD (1.58 mV) and
+0.09% on VSS (1.03 mV) for the base, and 0.14% on VDD (1.65 mV) and 0.09% on
+VSS (1.07 mV) for the revision (0.19% on VDD in release 1.2, run 16). A chip top
 with another strap pitch must measure the block again. The block's drop adds
 to the chip top's own.
 
@@ -125,8 +126,8 @@ Power is the sign-off's figure at the typical corner (1.2 V, 25 C) with the
 activity of the testbench's sustained workload, one chirp of 512 bins every
 4,096 cycles. Idle power is the own check's standard-cell power with the
 clock running at the revision's own period and no chirp, against its own
-full-load window, which is busier than the workload. For release 1.3 (run
-19, and run 20 for the idle power of the revision and the insertion):
+full-load window, which is busier than the workload. For release 1.5 (run
+22):
 
 .. list-table::
    :header-rows: 1
@@ -135,23 +136,23 @@ full-load window, which is busier than the workload. For release 1.3 (run
      - base, 136 MHz
      - revision, 142 MHz
    * - workload power
-     - 52.68 mW
-     - 54.98 mW
+     - 52.78 mW
+     - 55.06 mW
    * - supply current at 1.2 V
-     - 43.9 mA
-     - 45.8 mA
+     - 44.0 mA
+     - 45.9 mA
    * - clock network
-     - 12.63 mW
-     - 13.19 mW
+     - 12.66 mW
+     - 13.21 mW
    * - idle standard-cell power
-     - 1.204 mW, 1.8% of full load
-     - 1.248 mW, 1.7% of full load
+     - 1.207 mW, 1.8% of full load
+     - 1.251 mW, 1.7% of full load
    * - clock insertion with derates, slow / typical / fast corner
-     - 2.582 / 1.701 / 1.187 ns
-     - 2.582 / 1.701 / 1.187 ns
+     - 2.592 / 1.709 / 1.192 ns
+     - 2.590 / 1.708 / 1.190 ns
    * - mean arrival at the clk port registers, slow corner
-     - 2.128 ns
-     - 2.130 ns
+     - 2.124 ns
+     - 2.125 ns
 
 The base's workload power by group (``make power-breakdown``,
 ``runs/18-power-breakdown-base.txt``, which run 19's table equals):
@@ -194,7 +195,7 @@ Clocks and timing
 
 clk and cfg_clk are asynchronous. The block's clock trees start at its pins,
 and the insertion delay from the clk pin to any register or macro clock pin is
-at most 3.0 ns at every corner and mode with the sign-off's derates (2.582 ns
+at most 3.0 ns at every corner and mode with the sign-off's derates (2.592 ns
 at the slow corner). The chip top balances on the figures without derates:
 
 .. list-table::
@@ -205,20 +206,20 @@ at the slow corner). The chip top balances on the figures without derates:
      - earliest (ns)
      - registers, mean (ns)
    * - slow
-     - 2.459
-     - 0.911
-     - 2.128
+     - 2.469
+     - 0.910
+     - 2.124
    * - typical
-     - 1.620
+     - 1.628
      - 0.612
-     - 1.345
+     - 1.343
    * - fast
-     - 1.130
+     - 1.135
      - 0.439
-     - 0.895
+     - 0.894
 
-The figures are the base's of release 1.4, from ``make check-insertion`` on
-run 21's database, which is run 20's (latest and earliest, without derates), and from the
+The figures are the base's of release 1.5, from ``make check-insertion`` on
+run 22's database (latest and earliest, without derates), and from the
 views step and the sign-off's port skew check (mean), and are the same in
 the func and shift modes.
 
@@ -239,19 +240,19 @@ registers, which is how the sign-off times the block:
    * - corner
      - clk, base (ns)
      - clk, revision (ns)
-     - cfg_clk, both (ns)
+     - cfg_clk, base / revision (ns)
    * - slow
-     - 2.128
-     - 2.130
-     - 1.144
+     - 2.124
+     - 2.125
+     - 1.104 / 1.103
    * - typical
-     - 1.345
-     - 1.346
-     - 0.695
+     - 1.343
+     - 1.344
+     - 0.673 / 0.672
    * - fast
+     - 0.894
      - 0.895
-     - 0.895
-     - 0.441
+     - 0.428 / 0.428
 
 The chip top must clock the port registers of both the range FFT and the
 Doppler block at that arrival, or meet the timing models' arcs as they
@@ -263,8 +264,8 @@ port delay in them counts from the clock at the pin. ``make check-models``
 times each revision's models against its files in that mode at each corner.
 Each file is written from the functional constraints with its corner's mean arrival added to every input delay and
 taken from every output delay. At the slow corner of the base, in_data
-therefore takes 5.437 ns as its maximum and 2.128 ns as its minimum input
-delay, and out_data 0.813 ns as its maximum and -2.128 ns as its minimum
+therefore takes 5.433 ns as its maximum and 2.124 ns as its minimum input
+delay, and out_data 0.817 ns as its maximum and -2.124 ns as its minimum
 output delay. The files also carry the port loads, the driving cell and the
 asynchronous relation of the two clocks. The revision's files differ from
 the base's in the clk period, from which the stream budgets follow, and in
@@ -295,21 +296,20 @@ SRAM pin without access point, so release 1.1's SRAM nets' wiring differs
 from its base's. From release 1.2 (runs 15 and 16) the router's gcell rows are kept clear of the
 SRAM pins, and a round redraws only the nets whose pins it changed.
 
-Two rounds on run 19's base (release 1.3) resized 58 cells and added 9
-instances (3 hold delay cells and 6 antenna diodes), which is 67 of 75,147
-instances and 328.4 um2 of cell area. Round 2 is signed off (run 19,
-``SIGNOFF PASS stap_eco: 31 passed``, and 32 passed with ``--release``;
-the same in run 21 for release 1.4):
-setup at 7.042 ns went from -0.174 ns on 26 endpoints (flow timing) on the
-base to +0.106 ns, hold at the fast corner is +0.047 ns, and the sign-off
+Two rounds on run 22's base (release 1.5) resized 53 cells and added 14
+instances, which is 67 of 76,123 instances and 384.7 um2 of cell area, and
+gave no SRAM pin a new net, so they added no SRAM pin diode. Round 2 is
+signed off (run 22, ``SIGNOFF PASS stap_eco: 31 passed``, and 32 passed with
+``--release``): setup at 7.042 ns went from -0.246 ns on 36 endpoints (flow
+timing) on the base to +0.127 ns, hold at the fast corner is +0.050 ns, and the sign-off
 found the views in ``views/eco`` equal to the ones built from round 2's
 database. In release 1.2 (run 16) two rounds touched 87 instances and took
 setup from -0.132 ns to +0.122 ns.
 
-The clock insertion of round 2 (``make check-insertion`` on run 20's
-database) is 2.582 ns at most with derates at the slow corner, and 2.459 ns,
-1.620 ns and 1.131 ns without derates at the slow, typical and fast corners,
-in both modes, within 0.001 ns of the base's. Its mean arrivals are in the
+The clock insertion of round 2 (``make check-insertion`` on run 22's
+database) is 2.590 ns at most with derates at the slow corner, and 2.467 ns,
+1.626 ns and 1.134 ns without derates at the slow, typical and fast corners,
+in both modes, within 0.002 ns of the base's. Its mean arrivals are in the
 table above. The outline, pins and power grid are the base's, so the pin
 table, the supply pins and the strap plan above hold for the revision, and
 the chip top times it with its own views and constraints

@@ -233,3 +233,13 @@ figures that the sign-off's record check compares, written by
      - 0 (drc 3 of 3 on base, revision and metal-only change)
      - 1.30
      - 50.05% (base), 50.05% (round 2)
+   * - :doc:`22-antenna-diodes`
+     - 66e99a0 (make signoff over the build folder of 7afad26 to 3cafc6b), 7d921c6 (antenna check and release runs)
+     - empty build folder to GDS with a diode beside every SRAM input and every gate that an SRAM output drives; SIGNOFF PASS for the base (30), the revision (31) and the metal-only change (30), own checks and budget pass; the antenna check on the merged GDS failed on a report path, then passed alone on all three GDS; release runs pass on both; release 1.5
+     - +0.065 / 0.0 (base)
+     - +0.127 / 0.0 (round 2)
+     - +0.042 (base), +0.050 (round 2)
+     - 0
+     - 0 (drc 3 of 3 on base, revision and metal-only change)
+     - 1.31
+     - 50.17% (base), 50.18% (round 2)

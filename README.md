@@ -10,38 +10,42 @@ of its space-time snapshot. It is one flat block, `stap_top`, in IHP SG13G2
 with ten SRAM macros, to be signed off at 136 MHz and raised to 142 MHz by
 timing ECO rounds.
 
-![routed block](runs/18-routed.png)
+![routed block](runs/22-routed.png)
 
 ## Status
 
-**Release 1.4 is commit 21f9221.** It hands off release 1.3's layout,
-databases and views of both revisions unchanged, with the chip top's
-constraints one file a corner for a chip top that times the block with
-propagated clocks, so that the timing models' clock tree paths give the
-block's insertion (integration notes, Clocks and timing), and `make
-check-models`, which times each revision's models against its files in
-that mode at each corner: worst setup +0.598 ns (base) and +0.369 ns
-(revision) at the slow corner, worst hold +0.119 ns at the fast corner on
-both. The clock insertion check measures with the sign-off's derates, the
-revision's idle power check runs at 7.042 ns, and the specification's
-cancellation depth names the channel gains that it holds for. Run 21
-(`runs/21-release-1.4.rst`) is `make signoff SIGNOFF_JOBS=8` on a fresh
-clone of commit 21f9221 over run 20's build folder: make rewrote the six
-constraint files and reused every database by its content sums, the three
-sign-offs ended in `SIGNOFF PASS stap: 30 passed`, `SIGNOFF PASS stap_eco:
-31 passed` and `SIGNOFF PASS stap_metal: 30 passed`, every own check and
-the change budget passed, and `runs/signoff.csv` was left unchanged.
-`signoff run --release` on a second fresh clone of the same commit ended in
-`SIGNOFF PASS stap: 31 passed` and `SIGNOFF PASS stap_eco: 32 passed`,
-record and lock included.
+**Release 1.5 is commit 7d921c6.** It hands off a new layout of both
+revisions on the same RTL, outline, pins and floorplan, with an antenna
+diode beside every SRAM input that no tie cell drives and beside every gate
+that an SRAM output drives (specification, Floorplan). The SRAM abstracts
+leave out the macros' own wire and drivers, so the router's antenna check
+and the sign-off's (`check_antennas`) passed SRAM address nets that break
+the kit's antenna rule in the merged GDS. `make check-antenna` runs the
+kit's antenna deck with a driver or diode counted only from the metal that
+joins it, and finds no gate at or over the limits on the base, revision or
+metal-only GDS (run 22). CI also runs the bench on the RTL built with
+ROT_MULTS at 5 and 6 (`make test-rot-mults`), which fails on operand faults
+of those rotator sizes that no run at the built size of 4 can see.
 
-Run 20 (`runs/20-chip-top-constraints.rst`) built release 1.3's files from
-an empty build folder on this machine (`make signoff` on commit b5c1ad3,
-3 h 36 min), and no file that a flow stage, an ECO round or the metal-only
-change reads has changed since, so run 21's databases are run 20's. Those
-are byte-equal to run 18's and 19's (`runs/19-release-1.3.rst`), so the
-figures below are runs 18 to 21's alike, and the layout picture above is
-run 18's.
+Run 22 (`runs/22-antenna-diodes.rst`) built every database and view from
+an empty build folder on a machine that held no earlier build, stage by
+stage through make on commits 7afad26 to 3cafc6b, and then ran `make
+signoff SIGNOFF_JOBS=8` on a fresh clone of commit 66e99a0, which holds
+the views built from those databases, over that build folder: make reused
+every database, and the three sign-offs ended in `SIGNOFF PASS stap: 30
+passed`, `SIGNOFF PASS stap_eco: 31 passed` and `SIGNOFF PASS stap_metal:
+30 passed` with every own check and the change budget passing. The antenna
+check failed there on all three GDS files because klayout saved its report
+beside the input, and was run again alone on commit 7d921c6, which passes
+it whole paths. `signoff run --release` on a fresh clone of commit 7d921c6
+over the same build folder ended in `SIGNOFF PASS stap: 31 passed` and
+`SIGNOFF PASS stap_eco: 32 passed`. `make signoff` has not been run on
+commit 7d921c6 itself.
+
+**Release 1.4 is commit 21f9221** (run 21, `runs/21-release-1.4.rst`): it
+kept release 1.3's layout and added the chip top's constraints one file a
+corner for a chip top with propagated clocks, and `make check-models`.
+Its layout has the SRAM antenna faults above.
 
 **Release 1.3 is commit bb99fc4** (run 19, `runs/19-release-1.3.rst`): it
 sized the clock tree to its loads, which took the base's workload power
@@ -54,7 +58,7 @@ ideal clocks; release 1.4's files replace it.
 The metal-only change is a proof of the procedure, not a revision for
 hand-off. From commit 9046039 a routing marker on a changed net leaves out
 the nearest spare cell of the change on that net and the change is chosen
-again (`eco/metal/attempts.sh`, up to four attempts); in runs 19 to 21 the
+again (`eco/metal/attempts.sh`, up to four attempts); in runs 19 to 22 the
 second attempt routed clean inside `make signoff`.
 
 **Release 1.2 is commit 4142f55** (run 16, `runs/16-release-1.2.rst`), with
@@ -72,23 +76,23 @@ run 05's sign-off were made at commit 4b126ca, and each root clock gate's
 enable became a register beside its gate at commit 7f43d9d (called for by
 run 04's worst path, which ended on the chirp gate's enable pin).
 
-**The 136 MHz base is signed off** at 7.353 ns with +0.137 ns of setup
-slack (run 21). Its closing stage on the routed database (`flow/close.tcl`)
-found no failing endpoint at 7.353 ns in runs 18 and 19 and changed 15
-instances for an overloaded SRAM output, slew and hold; in release 1.1 it
+**The 136 MHz base is signed off** at 7.353 ns with +0.065 ns of setup
+slack (run 22). Its closing stage on the routed database (`flow/close.tcl`)
+found no failing endpoint at 7.353 ns in runs 18, 19 and 22 and changed 17
+instances in run 22 for overloaded drivers, slew and hold; in release 1.1 it
 took the base from -0.018 ns to met (runs 11 and 13). **The 142 MHz revision is
 signed off**: two timing ECO rounds (`make eco`) take setup at 7.042 ns from
--0.174 ns on 26 endpoints of the base (flow timing) to +0.106 ns (sign-off, hold +0.047 ns), with
+-0.246 ns on 36 endpoints of the base (flow timing) to +0.127 ns (sign-off, hold +0.050 ns), with
 0.09% of the instances touched and 0.03% of cell area added, netlist, clock
 tree, ports, pins and outline unchanged from the base.
 
 ### 136 MHz base
 
-Figures of release 1.4 from run 21's sign-off (`runs/21-signoff-base.txt`,
-`make signoff` on a fresh clone of commit 21f9221 over run 20's build
-folder, and `runs/21-release-base.txt`, the release run on the same commit)
-and own checks (`runs/21-make-signoff.txt`, `runs/21-models.txt`), unless a
-row names another run.
+Figures of release 1.5 from run 22's sign-off (`runs/22-signoff-base.txt`,
+`make signoff` on a fresh clone of commit 66e99a0, and
+`runs/22-release-base.txt`, the release run on commit 7d921c6) and own
+checks (`runs/22-make-signoff.txt`, `runs/22-antenna.txt`), unless a row
+names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -96,61 +100,64 @@ row names another run.
 | cancellation depth, one interferer | at least 30 dB | 38.11 dB or more in chirps 4 to 9, with SCALE 1 and the interferer 12 dB below full scale | `signoff` bench, run `depth` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, synthesized and final netlists, each netlist from four power-up states | `signoff` bench, gatesim |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; two of the four survivors proved to change no output, a third within a stated boundary and parts of the fourth (`make survivors`) | `signoff` mutants |
+| bench at the unbuilt rotator sizes | the model's results at every ROT_MULTS | 12 of 12 runs pass at ROT_MULTS 5 and at 6; with either operand fault of `tests/rot_mults` its size fails 12 of 12 | `make test-rot-mults` |
 | coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff` coverage |
 | equivalence, final netlist against synthesis and RTL | proved | against synthesis proved; against the RTL every register matched, 729 of 32,628 compare points (partial products) rest on the check's random runs | `signoff` equiv, rtl |
-| cells | about 31,000 planned; the specification's size limit of 62,000 | 58,319 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.303 mm2 of standard cells after routing, spare cells included | `signoff` size |
+| cells | about 31,000 planned; the specification's size limit of 62,000 | 58,319 logic cells in the synthesized netlist, buffers and ties aside (size check passes); 1.308 mm2 of standard cells after routing, spare cells included | `signoff` size |
 | spare cells | about 1% of the logic cells, counted in utilization | 735 spare cells in 49 clusters and 196 ties, 11,113 um2 | `make check-utilization` |
-| utilization, cells and macros over the core | 53%, with the ECO's 2% room | 50.05% after routing | `make check-utilization` |
+| utilization, cells and macros over the core | 53%, with the ECO's 2% room | 50.17% after routing | `make check-utilization` |
 | pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
-| setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.137 ns (func), +4.743 ns (shift) | `signoff` slack |
-| hold, every corner and mode | WNS >= 0 | +0.049 ns (fast corner) | `signoff` slack |
-| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.582 ns at most (root 0.395, middle 1.269, local 0.917 at the latest sink); 2.459 ns without derates | `make check-insertion` |
-| port register skew | within 0.5 ns of the mean | 0.290 ns at the slow corner | `signoff` clocks |
-| clock-pin slew, typical corner | at most 150 ps | 104.5 ps | `signoff` clocks |
-| slew, capacitance, fanout | Liberty's limits | met (slew 0.527 of 0.595 ns at an SRAM input, 267.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
-| antenna | no net over the rules | 0 nets | `signoff` antenna |
-| power, workload, typical corner | release 1.3's goal: at most 53.35 mW, 15% below release 1.2's 62.77 mW | 52.68 mW (-16.1%), 43.9 mA; clock network 12.63 mW (22.66 in release 1.2) | `signoff` power, goals; `make power-breakdown` |
-| idle power | at most 15% of full load | 1.204 mW, 1.8% of 68.41 mW at full load (clk at 7.353 ns) | `make check-idle-power` |
-| static IR drop | at most 3% per rail | 0.13% (1.52 mV) on VDD, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
+| setup at 136 MHz, slow corner, routed | WNS >= 0 | +0.065 ns (func), +4.439 ns (shift) | `signoff` slack |
+| hold, every corner and mode | WNS >= 0 | +0.042 ns (fast corner) | `signoff` slack |
+| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.592 ns at most (root 0.394, middle 1.251, local 0.947 at the latest sink); 2.469 ns without derates | `make check-insertion` |
+| port register skew | within 0.5 ns of the mean | 0.329 ns at the slow corner | `signoff` clocks |
+| clock-pin slew, typical corner | at most 150 ps | 107.7 ps | `signoff` clocks |
+| slew, capacitance, fanout | Liberty's limits | met (slew 0.533 of 0.595 ns at an SRAM input, 266.9 of 300 fF, fanout 7 of 8) | `signoff` electrical |
+| antenna, routed database | no net over the rules | 0 nets | `signoff` antenna |
+| antenna, merged GDS with the SRAMs' metal and gates | no gate over the rule (metal 200, up to 220 may stand; vias 20) | no gate at or over a limit | `make check-antenna` |
+| power, workload, typical corner | release 1.3's goal: at most 53.35 mW, 15% below release 1.2's 62.77 mW | 52.78 mW (-15.9%), 44.0 mA; clock network 12.66 mW (22.66 in release 1.2) | `signoff` power, goals; `make power-breakdown` |
+| idle power | at most 15% of full load | 1.207 mW, 1.8% of 68.52 mW at full load (clk at 7.353 ns) | `make check-idle-power` |
+| static IR drop | at most 3% per rail | 0.13% (1.58 mV) on VDD, fed at TopMetal2 strap crossings every 150 um for each net | `signoff` ir |
 | scan shift through every chain | 8 chains pass | 8 of 8 (9,881 flops, the 49 spare flops among them, longest 1,398) | `make check-scan` |
 | no unknown control output after reset | none | 0 unknowns | `make check-four-state` |
 | TopMetal2 shapes | none | 0 shapes | `make check-topmetal2` |
 | die area | at most 4.705 mm2 | 4.704 mm2 | `signoff` goals |
-| DRC, LVS | clean | clean (drc 3 of 3 in 2,961 s with the extra rules, and in 868 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
+| DRC, LVS | clean | clean (drc 3 of 3 in 3,094 s with the extra rules, and in 1,044 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | LEF and three Liberty models in `views/base`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.598 ns (slow, out_data), worst hold +0.119 ns (fast, cfg_ack) | `make check-models` |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 21 |
+| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.533 ns (slow), worst hold +0.123 ns (fast) | `make check-models` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock included); with `--release`, 31 passed (record included) | run 22 |
 
 ### 142 MHz revision
 
-Figures of release 1.4 from run 21's sign-off (`runs/21-signoff-eco.txt`,
-`make signoff` on a fresh clone of commit 21f9221 over run 20's build
-folder, and `runs/21-release-eco.txt`, the release run on the same commit)
-and own checks (`runs/21-make-signoff.txt`, `runs/21-models.txt`) on ECO
-round 2, unless a row names another run.
+Figures of release 1.5 from run 22's sign-off (`runs/22-signoff-eco.txt`,
+`make signoff` on a fresh clone of commit 66e99a0, and
+`runs/22-release-eco.txt`, the release run on commit 7d921c6) and own
+checks (`runs/22-make-signoff.txt`, `runs/22-antenna.txt`) on ECO round 2,
+unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at 7.042 ns, slow corner, routed | WNS >= 0 | +0.106 ns (func), +4.754 ns (shift); -0.174 ns on 26 endpoints on the base before the rounds (flow timing) | `signoff` slack |
-| hold, every corner and mode | WNS >= 0 | +0.047 ns (fast corner) | `signoff` slack |
-| change budget | 5% of instances, 2% of cell area | 67 of 75,147 instances (0.09%), +328.4 um2 (0.03%) over two rounds | `make eco-budget` |
+| setup at 7.042 ns, slow corner, routed | WNS >= 0 | +0.127 ns (func), +4.438 ns (shift); -0.246 ns on 36 endpoints on the base before the rounds (flow timing) | `signoff` slack |
+| hold, every corner and mode | WNS >= 0 | +0.050 ns (fast corner) | `signoff` slack |
+| change budget | 5% of instances, 2% of cell area | 67 of 76,123 instances (0.09%), +384.7 um2 (0.03%) over two rounds | `make eco-budget` |
 | SRAM nets redrawn without a changed pin | none | 0 in the closing stage and in each round; 276 nets rerouted over both rounds in the frozen check | rounds' logs, `signoff` frozen |
 | equivalence with the frozen netlist and the RTL | proved | against the frozen netlist proved; against the RTL every register matched, 729 of 32,628 compare points rest on the check's random runs | `signoff` equiv, rtl |
 | frozen logic, clock tree, ports, pins, outline | unchanged | unchanged (frozen 6 of 6) | `signoff` frozen |
 | pins | equal to release 1.1's | 188 pins and 264 shapes equal | `make check-pins` |
 | bench on RTL and on both netlists | 12 runs pass | 12 of 12 on RTL, on the synthesized and on round 2's netlist (clk at design.json's 7.353 ns; the simulation has no cell delays) | `signoff` bench, gatesim |
-| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.582 ns at most; 2.459 ns without derates | `make check-insertion` |
-| port register skew | within 0.5 ns of the mean | 0.289 ns at the slow corner | `signoff` clocks |
-| clock-pin slew, typical corner | at most 150 ps | 116.9 ps | `signoff` clocks |
-| slew, capacitance, fanout | Liberty's limits | met (slew 0.527 of 0.595 ns at an SRAM input, 267.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
-| power, workload at 7.042 ns, typical corner | release 1.3's goal: at most 55.67 mW, 15% below release 1.2's 65.50 mW | 54.98 mW (-16.1%), 45.8 mA; clock network 13.19 mW | `signoff` power, goals; `make power-breakdown` |
-| idle power, clk at 7.042 ns | at most 15% of full load | 1.248 mW, 1.7% of 71.44 mW at full load | `make check-idle-power` |
-| static IR drop | at most 3% per rail | 0.13% (1.58 mV) on VDD | `signoff` ir |
-| utilization, scan, TopMetal2 | as for the base | 50.05%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
-| DRC, LVS | clean | clean (drc 3 of 3 in 3,305 s with the extra rules, and in 933 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
+| clock insertion delay, slow corner with derates | at most 3.0 ns | 2.590 ns at most; 2.467 ns without derates | `make check-insertion` |
+| port register skew | within 0.5 ns of the mean | 0.326 ns at the slow corner | `signoff` clocks |
+| clock-pin slew, typical corner | at most 150 ps | 107.6 ps | `signoff` clocks |
+| slew, capacitance, fanout | Liberty's limits | met (slew 0.531 of 0.595 ns at an SRAM input, 269.4 of 300 fF, fanout 7 of 8) | `signoff` electrical |
+| antenna, merged GDS with the SRAMs' metal and gates | no gate over the rule | no gate at or over a limit, also on the metal-only change's GDS | `make check-antenna` |
+| power, workload at 7.042 ns, typical corner | release 1.3's goal: at most 55.67 mW, 15% below release 1.2's 65.50 mW | 55.06 mW (-15.9%), 45.9 mA; clock network 13.21 mW | `signoff` power, goals; `make power-breakdown` |
+| idle power, clk at 7.042 ns | at most 15% of full load | 1.251 mW, 1.7% of 71.54 mW at full load | `make check-idle-power` |
+| static IR drop | at most 3% per rail | 0.14% (1.65 mV) on VDD | `signoff` ir |
+| utilization, scan, TopMetal2 | as for the base | 50.18%, 8 of 8 chains, 0 TopMetal2 shapes | own checks |
+| DRC, LVS | clean | clean (drc 3 of 3 in 3,241 s with the extra rules, and in 1,147 s in the release run; LVS 11 of 11) | `signoff` drc, lvs |
 | hand-off views | built, committed ones match | round 2's LEF and three Liberty models in `views/eco`, byte-equal to the built ones (rebuilt 4 of 4) | `signoff` rebuilt |
-| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.369 ns (slow, out_data), worst hold +0.119 ns (fast, cfg_ack) | `make check-models` |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 21 |
+| timing models against the chip top's constraints, propagated clocks | met at every corner | worst setup +0.303 ns (slow), worst hold +0.124 ns (fast) | `make check-models` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included); with `--release`, 32 passed (record included) | run 22 |
 
 The power bounds are release 1.3's goals, 15% below release 1.2's figures,
 written as `[[goal]]` entries of `signoff/stap.toml` and
@@ -178,16 +185,34 @@ the spare cells (`flow/spares.tcl`), SRAM nets kept through later routing
 sessions (`clear_gcell_rows`), the metal-only change (`eco/metal`,
 `metal.mk`), the clock tree sized to its loads with its power breakdown
 (`make power-breakdown`), the chip top's constraints one file a corner with
-the models timed against them (`make check-models`), and the sign-off and
-release of both revisions from one `make signoff` (run 21 over run 20's
-build folder, release 1.4; run 19, release 1.3, and run 16, release 1.2,
-from an empty build folder), recorded in `runs/signoff.csv`.
+the models timed against them (`make check-models`), the antenna diodes at
+the SRAM pins with the antenna check on the merged GDS (`make
+check-antenna`), the bench on the unbuilt rotator sizes (`make
+test-rot-mults`), and the sign-off and release of both revisions (run 22,
+release 1.5; run 21 over run 20's build folder, release 1.4; run 19,
+release 1.3, and run 16, release 1.2, from an empty build folder),
+recorded in `runs/signoff.csv`.
 
 Open, and weaknesses:
 
-- Release 1.4's run 21 reused run 20's build folder rather than an empty
-  one; run 20 built it from empty on commit b5c1ad3, whose flow, round and
-  metal-only change inputs equal release 1.4's.
+- The sign-off's antenna check reads each SRAM as its abstract and cannot
+  see the nets that break the rule in the merged GDS. It stays open in
+  `signoff/pending` under a row whose reason starts with 'tool:', and `make
+  check-antenna` stands in for it.
+- `make check-antenna` lists only gates at or over a limit, so the margin of
+  the nets that pass is not known. It takes 21 to 25 minutes a GDS on one
+  core (4 GB).
+- Release 1.5's databases were built stage by stage through make on commits
+  7afad26 to 3cafc6b, whose flow, round and metal-only change inputs equal
+  release 1.5's, and its `make signoff` (run 22) ran on commit 66e99a0 over
+  that build folder. There the antenna check failed on a path fault, and
+  it passed when run alone on commit 7d921c6; `make signoff` has not been
+  run on commit 7d921c6.
+- Tie-driven SRAM inputs get no diode, since their driver is joined on
+  Metal1 and their wire is a few microns long; the antenna check on the
+  merged GDS covers them.
+- Release 1.4's layout, which chip integration may still hold, has SRAM
+  nets that break the antenna rule in its GDS.
 - `make check-models` times each revision's timing models against its chip
   top constraints with the block alone, every port tied to a chip pin, so
   no wire or cell of the chip top is in its paths. The files' line
